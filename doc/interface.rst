@@ -448,10 +448,13 @@ asynchronously by either reset and released after two ``rx_fclk`` rising
 edges, so it takes no sample framed on the first two rising edges after
 release. A stopped ``rx_fclk`` never holds the core side in reset.
 
-While ``core_rst_n`` is low, ``cmd_ready`` and ``res_valid`` are low, and
-``cmd_ready`` rises no later than 8 ``core_clk`` cycles after
-``core_rst_n`` rises. A command word offered on that first cycle is
-accepted. While the core reset is on, no port takes a transfer.
+The core reset takes effect on the second rising ``core_clk`` edge after
+``core_rst_n`` falls. From then until ``core_rst_n`` rises again,
+``cmd_ready`` and ``res_valid`` are low, so no port takes a transfer while
+the logic behind it is in reset. A transfer on one of the first two edges
+completes at the port and is then lost to the reset. ``cmd_ready`` rises no
+later than 8 ``core_clk`` cycles after ``core_rst_n`` rises, and a command
+word offered on that first cycle is accepted.
 
 Where requests meet
 -------------------

@@ -1,0 +1,407 @@
+Liparite-ACQ implementation plan
+================================
+
+Liparite-ACQ is the acquisition engine of a ground-station TT&C baseband
+chip. It captures 2,048-sample windows of 25 Msps complex samples from an
+external front end, searches them for up to 16 spacecraft codes over code
+phase and Doppler, and cancels each detected user from the window before the
+next search, so that weak users appear once strong ones are removed. It is
+built in IHP SG13G2 at 120 MHz as a top level (``acq_top``) that holds four
+copies of one hardened correlator partition (``acq_corr``) and 14 SRAM
+macros. The ports, registers, records and arithmetic are specified in the
+Liparite-ACQ interface specification. This document is the rest of the
+specification: units, memories, cycle budgets, clocking, floorplan and the
+derivation of the main sizes and margins.
+
+Units and hierarchy
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - level
+     - function
+   * - ``acq_rx_capture``
+     - top, ``rx_fclk``
+     - DDR capture flops, sample assembly, frame alignment, FIFO write side
+   * - ``acq_rx_fifo``
+     - top, both clocks
+     - 8-entry asynchronous FIFO into ``core_clk``, Gray pointers through
+       three-stage synchronizers
+   * - ``acq_capture_banks``
+     - top
+     - ping-pong banks A and B, window counting, sample counter, drop and
+       burst-end logic
+   * - ``acq_residual``
+     - top
+     - residual bank, load, search and cancellation access
+   * - ``acq_broadcast``
+     - top
+     - pipelined sample broadcast to the four partitions
+   * - ``acq_cancel``
+     - top
+     - oscillator, complex amplitude, chip alignment, subtract and saturate
+   * - ``acq_sequencer``
+     - top
+     - command execution, pass and sweep control, four-way selection,
+       detection, records, decision timing
+   * - ``acq_cmd_decoder``
+     - top
+     - command packets and configuration register
+   * - ``acq_result_port``
+     - top
+     - result FIFO and output registers at the east edge
+   * - ``acq_clock_reset``
+     - top
+     - root clock multiplexers, reset synchronizers and their scan bypass
+   * - ``corr_wipe``
+     - partition
+     - Doppler oscillator and complex wipe-off
+   * - ``corr_code``
+     - partition
+     - code memory, chip delay line, code stream for cancellation
+   * - ``corr_lane``
+     - partition, ``LANES`` copies
+     - coherent I and Q accumulation for one code phase
+   * - ``corr_energy``
+     - partition
+     - lane energies and energy memory writes
+   * - ``corr_peak``
+     - partition
+     - running peak, neighbour reread and peak report
+   * - ``acq_sram_512x32``, ``acq_sram_512x64``, ``acq_clock_gate``,
+       ``acq_sync``
+     - both
+     - wrappers of the SRAM macros (with their output registers), the
+       clock gate ``sg13g2_slgcp_1`` and the synchronizer
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - macro
+     - level
+     - contents
+   * - 4
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - top
+     - capture banks A and B, even and odd words
+   * - 2
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - top
+     - residual bank, even and odd words
+   * - 1 per partition
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - ``acq_corr``
+     - 16 user codes of 1,024 chips
+   * - 1 per partition
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - ``acq_corr``
+     - 2,048 stored energies of a sweep, four per word
+
+The read access of these macros is about 6.4 ns at the slow corner, and
+6.8 to 6.9 ns with the 5% derate, of the 8.333 ns period. Every macro output
+is therefore registered inside its wrapper with no logic in between, and any
+bypass multiplexer comes after that register. Each macro's clock pin is to
+hang on the same last clock buffer as its output register, so that tree
+skew and derate do not eat the remaining 0.9 ns. A_DLY is tied to 1.
+
+Even words of a window go to one macro of a pair and odd words to the other.
+A cancellation pass then gives each macro one read and one write every four
+cycles. The read of a word is issued a fixed distance before its write, and
+that distance is never a multiple of four, so a read and a write never meet
+on one macro. An assertion in ``acq_residual`` checks this in every run.
+
+Cycle budgets
+-------------
+
+The core clock period is 8.333 ns, and a window lasts 9,830 core cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - limit
+     - plan
+   * - search pass, one pass of a sweep
+     - 2,080 cycles
+     - 16 cycles of lead after ``pass_start`` (chip delay line preload),
+       2,048 samples, so 2,064 cycles from one ``pass_start`` to the next;
+       the last pass adds the lane energies and the peak report
+   * - cancellation pass
+     - 2,080 cycles
+     - 2,048 samples plus the pipeline
+   * - decision path
+     - 18 cycles
+     - table below
+
+The decision path runs from a sweep's last energy write in any partition to
+the first residual write of that user's cancellation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - 0
+     - last energy write and running peak update (``pass_done``)
+   * - 1 to 3
+     - two neighbour reads, with a bypass for the word just written, and
+       the two code words read
+   * - 4
+     - peak report and code words registered at the partition output
+   * - 5
+     - top input register
+   * - 6
+     - four-way compare
+   * - 7
+     - threshold and start
+   * - 8 and 9
+     - complex amplitude times oscillator
+   * - 10
+     - chip and subtract with saturation
+   * - 11 and 12
+     - residual write of word 0
+
+The residual reads of the cancellation are issued from the write schedule,
+and their addresses do not depend on the decision. That leaves five cycles
+of margin for extra boundary registers. An assertion in ``acq_sequencer``
+holds the 18-cycle bound in every bench run.
+
+The bench measures the search figure from the ``SWEEP_START`` record to the
+``SWEEP_END`` record divided by the number of passes, over sweeps of at
+least eight passes, and the cancellation figure from the ``DETECTION``
+record to the ``CANCEL_END`` record, both with ``res_ready`` held high.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - reaches
+   * - ``core_clk``
+     - ``core_clk``
+     - 8.333 ns
+     - every top flop and macro outside the receiver, and all four
+       partitions
+   * - ``rx_fclk``
+     - ``rx_fclk``
+     - 20 ns, both edges
+     - the capture receiver and the FIFO write side
+   * - ``scan_clk``
+     - ``scan_clk``
+     - 40 ns
+     - both trees in mode ``shift`` only
+
+``core_clk`` is synchronous with the command and demodulator neighbours, so
+the command and result ports are timed against it from the mean clock
+arrival at the port registers. ``rx_fclk`` is asynchronous to ``core_clk``.
+The crossings are the FIFO pointers (three-stage synchronizers, data
+qualified by them), capture enable from core to receiver (two stages), the
+receiver overflow toggle (three stages), the flush from core to receiver
+(asserted asynchronously, released by a two-stage synchronizer) and the
+resets. Each crossing has a ``set_max_delay`` bound in the constraints.
+
+Mode ``func`` has ``scan_mode = 0`` and ``scan_en = 0``. Mode ``shift`` has
+``scan_mode = 1``, ``scan_en = 1`` and ``scan_clk`` at 25 MHz on both trees
+through a clock multiplexer at each tree's root. Every flop is a scan flop.
+The scan bypass of each reset sits at the last driver of the reset net,
+after the partitions' reset register stage, so every asynchronous reset pin
+is inactive in shift. Each partition has two chains and the top has eight
+chains at its ports, each one partition chain followed by a segment of top
+flops, balanced to within 10%. The receiver's flops form their own segment
+behind a lockup latch, and no chain ends on a synchronizer's first stage.
+Clock gates (``sg13g2_slgcp_1``, test enable from ``scan_en``) sit on the
+lanes, the energy unit, the cancellation unit, the capture banks and the
+receiver's assembly logic.
+
+Resets
+------
+
+``core_rst_n`` is asserted and released on ``core_clk`` edges by a
+two-stage synchronizer, and the partitions get it through one more register.
+Asserting it takes at most two edges to reach the top's flops and three to
+reach the partitions', so a minimum of four ``core_clk`` cycles (33.3 ns)
+covers the metastable first edge and every stage. ``rx_rst_n`` clears the
+receiver and the FIFO write side asynchronously and reaches the read side
+through a two-stage ``core_clk`` synchronizer. The same four cycles cover
+that synchronizer and its metastable first edge. Neither reset needs
+``rx_fclk`` to run, so a stopped sample clock never holds the core side in
+reset. ``cmd_ready`` rises within eight cycles of the core reset's release
+(two synchronizer stages, the partition register and the decoder's own
+state).
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - budget
+   * - ``rx_data*``, ``rx_frame``
+     - ``func``
+     - valid 1.6 ns before to 1.6 ns after each ``rx_fclk`` edge at the pin:
+       input delay 8.4 ns (max) and 1.6 ns (min) against each edge, against
+       the pin
+   * - ``cmd_*``
+     - ``func``
+     - input and output delay 4.2 ns (max), 0 ns (min), from the mean clock
+       arrival
+   * - ``res_*``
+     - ``func``
+     - input and output delay 3.3 ns (max), 0 ns (min), from the mean clock
+       arrival
+   * - ``scan_in*``, ``scan_out*``
+     - ``shift``
+     - 40% of the ``scan_clk`` period (max), 0 ns (min)
+   * - all inputs
+     - all
+     - driven by ``sg13g2_buf_4``
+   * - all outputs
+     - all
+     - 20 fF load
+
+Uncertainty is 0.25 ns for setup on ``core_clk`` and ``scan_clk``, 0.4 ns
+on ``rx_fclk`` and 50 ps for hold on all three, with a 5% derate early and
+late. Setup is judged at the slow corner (1.08 V, 125 C), hold at the slow
+and the fast corner.
+
+Floorplan
+---------
+
+The die is a rectangle twice as wide as tall. The four partitions sit in two
+rows, two on the north edge and two on the south edge, with a horizontal
+top-level band between the rows and a vertical channel of at most 30 um
+between the two partitions of each row. One ``acq_corr`` layout is placed
+four times: ``u_corr0`` north-west in R0, ``u_corr1`` north-east in MY,
+``u_corr2`` south-west in MX and ``u_corr3`` south-east in R180. Its two
+SRAMs lie along its outer long edge with their pins facing the lanes, and
+its signal and clock pins are clustered on its inner long edge near the
+corner that faces the die centre. The mirroring brings the four pin clusters
+within a few hundred microns of the residual bank, the sequencer and the
+core clock root, so the broadcast, the peak reports and the code streams
+have equal and short top-level paths.
+
+Partition size
+~~~~~~~~~~~~~~
+
+Utilization is standard-cell plus macro area over core area at the routed
+stage, and must be 52% within two points for each partition. The routed
+stage adds scan, reset and scan-enable buffer trees, the clock tree, hold
+buffers at the SRAM inputs and timing repair, so we size the partition core
+as (macro area + growth x synthesized cell area) / 0.52, with a growth of
+1.12 until the first routed run measures it. The macro area is
+79,720 um2 (512x32) plus 150,102 um2 (512x64), 229,822 um2 in all.
+
+Die and band
+~~~~~~~~~~~~
+
+With partition width w and height h, a 30 um channel and a band of height
+b, the die is 2w + 30 wide and 2h + b tall. A 2:1 outline then needs
+w = 2h + b - 15. The band holds one row of 191 um tall SRAMs along one
+edge, the broadcast registers and the top's own cells, so we take
+b = 430 um, which gives w = 2h + 415. The partition area then fixes both
+sides.
+
+The band runs the whole width and follows the data flow from west to east.
+A macro-free corridor about 450 um wide at the die centre holds the four
+partition pin clusters, the broadcast registers, the sequencer, the
+cancellation unit and the core clock root. The six top SRAMs stand in one
+row along the band's north edge, pins facing the band's interior, three on
+each side of the corridor: from west to east, the receiver beside the sample
+pins, capture bank A (two macros), the even residual macro, the corridor,
+the odd residual macro, capture bank B (two macros), and the result port
+beside the result pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top pins
+     - edge
+   * - ``rx_data[0]``, ``rx_data[1]``, ``rx_frame``, ``rx_fclk``,
+       ``rx_data[2]``, ``rx_data[3]``, ``rx_rst_n`` (north to south)
+     - west, at the band
+   * - ``cmd_*``, ``core_clk``, ``core_rst_n``
+     - north, at the north channel
+   * - ``res_*``
+     - east, at the band
+   * - ``scan_*``
+     - south, at the south channel
+
+Layers and power
+~~~~~~~~~~~~~~~~
+
+Partitions route signals on Metal1 to Metal5 and carry their grid on Metal5
+and TopMetal1, with their supply pins on TopMetal1. The top routes up to
+TopMetal2, and its TopMetal2 straps join the partitions' TopMetal1 pins.
+SRAMs get Metal5 straps across their Metal4 supply pins. The static IR drop
+limit of 2.5% per rail is shared as 1.0% inside a partition and 1.5% at the
+top, since the drops of the two levels add.
+
+Clock trees
+-----------
+
+``core_clk`` enters at the north edge, runs down the north channel to the
+root multiplexer at the die centre, and feeds the four partition clock pins
+(all near the centre) and the band's own flops and six SRAMs. Insertion from
+the ``core_clk`` pin to every flop and SRAM clock pin, in every instance, is
+at most 5.1 ns, and skew over all of them at most 0.8 ns, both at the slow
+corner with the 5% derate (late arrival for insertion, latest late minus
+earliest early for skew) and reported at the fast corner too. The kit's slow
+cells are about 1.46 times slower than typical, so the trees are built and
+judged on the slow library.
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget (slow, derated)
+     - insertion
+     - skew
+   * - pin to a partition clock pin
+     - 1.4 ns
+     - --
+   * - inside a partition
+     - 2.6 ns
+     - 0.2 ns
+   * - derate on about 3.1 ns of branches after the root multiplexer
+     - --
+     - 0.31 ns
+   * - top's match of its own sinks to the partitions' sinks
+     - --
+     - 0.25 ns
+   * - margin
+     - 1.1 ns
+     - 0.04 ns
+   * - total
+     - 5.1 ns
+     - 0.8 ns
+
+Delay differences between branches come from the stages after the branch
+point, while the common trunk cancels, as the reference on local variation
+in clock buffer chains and between tree branches describes. The last common
+point of this tree is the root multiplexer, and every sink has about 3 ns
+after it. The band's sinks beside the root need about 2.8 ns of padding to
+match the partitions, so that padding is one shared delay chain after the
+root multiplexer, not a chain in each branch. We keep the branches after
+each last common buffer equal in depth, and use larger buffers in the
+branches than in the trunk.
+
+``rx_fclk`` stays local to the receiver at the west end, with skew at most
+0.5 ns. The ten capture flops sit beside the pins on their own branch of the
+root multiplexer (multiplexer, one buffer, and a local inverter for the
+falling-edge flops), outside the balancing group of the FIFO and assembly
+flops, which have a deeper branch. Each lane's pin-to-capture data delay
+minus the clock's pin-to-capture delay must stay within 0.6 ns either way at
+both corners. The data paths are matched to the clock path in stage count
+and load, with one more stage for the falling-edge flops, and the
+difference is centred at 0 within 0.2 ns at both corners with the derate.

@@ -1,0 +1,28 @@
+include = "signoff/acq_top.limits.toml"
+design = "designs/acq_top.json"
+patience = 4
+
+[files]
+synth = "build/flow/acq_top/1_synth.v"
+odb = "build/flow/acq_top/6_final.odb"
+gds = "build/flow/acq_top/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "acq_corr"
+lef = "build/flow/acq_corr/views/acq_corr.lef"
+gds = "build/flow/acq_corr/6_final.gds"
+lib = { slow = "build/flow/acq_corr/views/acq_corr_slow.lib", typical = "build/flow/acq_corr/views/acq_corr_typ.lib", fast = "build/flow/acq_corr/views/acq_corr_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/acq_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/acq_top_shift.sdc"]
