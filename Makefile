@@ -5,16 +5,20 @@ PYTHON ?= python3
 THREADS ?= 4
 export THREADS
 
-.PHONY: test ci lock cases check-cases unit bench bench-signoff xcheck early signoff clean-build
+.PHONY: test lock cases check-cases unit function early signoff picture
 
 # CI
-test: check-cases unit xcheck xcheck-selftest bench-signoff place-corr check-floorplan-corr early
+test: check-cases unit xcheck xcheck-selftest function place-corr check-floorplan-corr check-floorplan-corr-fault early
 
 # GENERATED CASES
 cases:
 	$(PYTHON) model/gen_cases.py --out tests/cases
 
+# The committed cases must be what the generator gives for the RTL's LANES
+RTL_LANES = $(shell sed -n "s/.*parameter int LANES = \([0-9]*\).*/\1/p" rtl/acq_pkg.sv)
+
 check-cases:
+	$(PYTHON) -c "import sys; sys.path.insert(0, 'model'); import acq_model; sys.exit(acq_model.DEFAULT_LANES != $(RTL_LANES))"
 	rm -rf build/cases
 	$(PYTHON) model/gen_cases.py --out build/cases
 	diff -r tests/cases build/cases
@@ -24,9 +28,9 @@ check-cases:
 lock:
 	signoff lock
 
-bench-signoff:
-	signoff run signoff/acq_corr.toml --only lock,design,bench --out build/signoff/acq_corr.function
-	signoff run signoff/acq_top.toml --only lock,design,bench --out build/signoff/acq_top.function
+function:
+	signoff run signoff/acq_top.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/acq_top.function
+	signoff run signoff/acq_corr.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/acq_corr.function
 
 early: place-corr synth-top
 	signoff run signoff/acq_corr.toml --early build/flow/acq_corr/3_dpl.odb
@@ -34,6 +38,15 @@ early: place-corr synth-top
 
 # FOUR-STATE RESET SIMULATION
 include tests/xcheck/xcheck.mk
+
+# LAYOUT PICTURES FOR THE README AND RUN RECORDS
+picture: place-top
+	mkdir -p build/picture
+	for level in acq_corr acq_top; do \
+	  DB=build/flow/$$level/3_dpl.odb DEF=build/picture/$$level.def openroad -no_init -exit scripts/write_def.tcl > build/picture/$$level.log 2>&1 || exit 1; \
+	done
+	$$PYTHON_EXE scripts/layout_picture.py build/picture/acq_corr.def runs/acq_corr_placed.png
+	$$PYTHON_EXE scripts/layout_picture.py build/picture/acq_top.def runs/acq_top_placed.png build/flow/acq_corr/views/acq_corr.lef
 
 # FULL SIGN-OFF, OUTSIDE CI
 signoff:

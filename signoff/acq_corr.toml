@@ -19,3 +19,23 @@ sdc = ["constraints/acq_corr_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/acq_corr_shift.sdc"]
+
+# PORT BUDGETS
+# Every partition port is registered on both sides, so each side of the
+# boundary gets 2.5 ns of the period from the mean clock arrival.
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]

@@ -26,3 +26,18 @@ sdc = ["constraints/acq_top_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/acq_top_shift.sdc"]
+
+# PORT BUDGETS OUTSIDE THEIR OWN MODE
+# The scan chains stay connected in func, and the functional ports keep a
+# delay in shift, both at the shift share of the scan_clk period.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["rx_data*", "rx_frame", "cmd_*", "res_*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
