@@ -118,7 +118,7 @@ check-floorplan-corr-fault: $(CORR_BUILD)/3_dpl.odb
 
 # Cell counts at the first synthesis for each candidate LANES.
 lanes-corr:
-	@for lanes in 8 10 12 14; do \
+	@for lanes in 8 9 10 11 12 13 14; do \
 	  $(MAKE) --no-print-directory FLOW_BUILD=$(FLOW_BUILD)/lanes/$$lanes LANES=$$lanes \
 	    $(FLOW_BUILD)/lanes/$$lanes/acq_corr/1_synth.v || exit 1; \
 	  echo "LANES $$lanes: $$(grep '^cells ' $(FLOW_BUILD)/lanes/$$lanes/acq_corr/reports/synth_cells.txt)"; \
