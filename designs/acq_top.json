@@ -75,7 +75,8 @@
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=rxphase",
-      "+test=rxphase +seed=2"
+      "+test=rxphase +seed=2",
+      "+test=lanes"
     ]
   },
   "spec": "doc/interface.rst",

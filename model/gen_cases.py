@@ -89,17 +89,33 @@ class Case:
             if started is not None:
                 self.time = max(self.time, started)
 
-    def burst(self, words, tail=2):
+    def burst(self, words, tail=2, load_ahead=False):
         self._check_burst(len(words) if tail > 0 else len(words) - 1)
         if self.bursts:
             self.steps.append(f"gap {BURST_GAP_NS}")
             self.time += BURST_GAP_NS / CORE_PERIOD_NS
         self.bursts += 1
 
+        # A LOAD sent just ahead of the burst still runs its 512-cycle pass when the first
+        # sample arrives, so the burst fills the other bank and the loaded one is free again
+        # long before the burst ends. The model takes the samples first for that reason.
+        load = model.cmd_load()
+        if load_ahead:
+            states = sorted(bank.state for bank in self.model.banks)
+            require(states == [model.BANK_FREE, model.BANK_FULL] and tail > 0
+                    and len(words) == model.WINDOW_SAMPLES and not self.model.blocked,
+                    f"{self.name}: a LOAD ahead of a burst needs one full bank and a whole window")
+            self.issue_time[self.model.packets_received] = self.time
+            self.packet_words[self.model.packets_received] = len(load)
+            self.steps.append(f"cmd {len(self.commands)} {len(load)}")
+            self.commands += load
+
         self.steps.append(f"burst {len(self.samples)} {len(words)} {tail}")
         self.samples += [int(word) for word in words]
         self.time += len(words) * SAMPLE_CYCLES
         self.model.receive(words if tail > 0 else words[:-1])
+        if load_ahead:
+            self.model.feed(load)
         self.model.end_burst()
         self._record()
         self.idle(BURST_SETTLE_CYCLES)
@@ -573,6 +589,140 @@ def case_reset_nocodes(lanes):
     return reset_sequence(case)
 
 
+# LANES AND PARTITIONS
+
+LANE_SHIFT = 14
+LANE_FREQ_STEP = 40
+LANE_NOISE = 3.0
+LANE_AMPLITUDE = 6.0
+LANE_THRESHOLD = 2000
+LANE_SIGNALS = 32   # per window, two of each user, 1,024 phases apart
+LANE_DOPPLERS = [0, 24, 65512, 104, 65432, 48, 200, 65336, 8]
+LANE_WINDOWS = 3
+FULL_USER = 15
+FILL_USER = 14
+
+
+def lane_cell(index, lanes):
+    """Signal, sweep, partition and lane of one planted detection.
+
+    Three windows visit each partition and lane at least twice, and each visit turns
+    the carrier by half a cycle, so that the sums change sign."""
+    visit, cell = divmod(index, model.PARTITIONS * lanes)
+    rng = np.random.default_rng(600 + cell)
+    partition, lane = divmod(cell, lanes)
+    slot = index % LANE_SIGNALS
+    user = slot % model.USERS
+    phase = (64 * slot + 20 + int(rng.integers(0, 24))) % model.PHASES
+    doppler = LANE_DOPPLERS[index % len(LANE_DOPPLERS)]
+    carrier = float(rng.uniform(0.0, 2.0 * np.pi)) + np.pi * visit
+
+    # lane 0 of the second pass, the last lane of the first, else a one-pass sweep
+    if lane == 0:
+        first, count = phase - (lanes - 1), lanes + 8 * visit
+    elif lane == lanes - 1:
+        first, count = phase - (lanes - 2), lanes - 1 + visit
+    else:
+        first = phase + 1 - lane
+        count = lane if visit == 0 else lanes - 2
+    freq_first = (doppler - partition * LANE_FREQ_STEP) & 0xFFFF
+    signal = model.UserSignal(user, phase, doppler, LANE_AMPLITUDE, carrier)
+    sweep = model.cmd_sweep(user, first % model.PHASES, count, freq_first, LANE_FREQ_STEP,
+                            LANE_THRESHOLD)
+    return signal, sweep, partition, lane
+
+
+def lane_window(cells, extra, seed):
+    return window([signal for signal, _, _, _ in cells] + extra, LANE_NOISE, seed)
+
+
+def check_lane_sweeps(case, cells):
+    for report, (signal, _, partition, lane) in zip(last_sweeps(case, len(cells)), cells):
+        position = (signal.phase - report.first + 1) % model.PHASES
+        found = report.detected and report.peak.phase == signal.phase
+        require(found and report.chosen == partition,
+                f"lanes: user {signal.user} at {signal.phase} not found in partition {partition}")
+        require(position % case.model.lanes == lane,
+                f"lanes: phase {signal.phase} not in lane {lane}")
+        neighbours = [report.peak.neighbour_low, report.peak.neighbour_high]
+        require(max(neighbours) < model.STORED_ENERGY_MAX,
+                f"lanes: neighbours of {signal.phase} saturate")
+
+
+def case_lanes(lanes):
+    case = start_case("lanes", lanes, LANE_SHIFT)
+    cells = [lane_cell(index, lanes) for index in range(LANE_WINDOWS * LANE_SIGNALS)]
+    groups = [cells[w * LANE_SIGNALS:(w + 1) * LANE_SIGNALS] for w in range(LANE_WINDOWS)]
+
+    # A user for the whole-range sweep, placed so that its peak is the first computed phase and
+    # its low neighbour the last one, whose write is still held when the neighbours are reread.
+    full_phase = 1500
+    full_doppler = 136
+    full_signal = model.UserSignal(FULL_USER, full_phase, full_doppler, 9.0, 0.7)
+    full_first_freq = (full_doppler - 3 * LANE_FREQ_STEP) & 0xFFFF
+
+    case.note("first window into bank A, second into B while A is loaded")
+    case.burst(lane_window(groups[0], [], 61))
+    case.burst(lane_window(groups[1], [], 62), load_ahead=True)
+    case.send(*[sweep for _, sweep, _, _ in groups[0]])
+    case.wait()
+    check_lane_sweeps(case, groups[0])
+
+    case.note("third window into bank A; bank B filled first, so the next LOAD takes it")
+    case.burst(lane_window(groups[2], [full_signal], 63))
+    case.send(model.cmd_status(), model.cmd_load(), *[sweep for _, sweep, _, _ in groups[1]])
+    case.wait()
+    check_lane_sweeps(case, groups[1])
+    require(case.model.residual_start == model.WINDOW_SAMPLES,
+            "lanes: second LOAD took the wrong bank")
+
+    case.send(model.cmd_load(), *[sweep for _, sweep, _, _ in groups[2]])
+    case.wait()
+    check_lane_sweeps(case, groups[2])
+
+    case.note("whole range in partition 3, first phase one above the peak")
+    case.send(model.cmd_sweep(FILL_USER, full_phase - 1, 1, full_first_freq, LANE_FREQ_STEP,
+                              65535))
+    stale = int(case.model.energy_memory[3, full_phase - 1])
+    case.send(model.cmd_sweep(FULL_USER, full_phase + 1, model.PHASES, full_first_freq,
+                              LANE_FREQ_STEP, LANE_THRESHOLD))
+    case.wait()
+    fill, report = last_sweeps(case, 2)
+    require(not fill.detected, "lanes: fill sweep detected")
+    require(report.detected and report.chosen == 3 and report.peak.phase == full_phase
+            and report.passes == -(-model.PHASES // lanes), "lanes: whole-range sweep")
+    require(report.peak.neighbour_low < model.STORED_ENERGY_MAX, "lanes: low neighbour saturates")
+    require(report.peak.neighbour_low != stale, "lanes: low neighbour equals the value it replaces")
+    return finish_case(case)
+
+
+# BANK ORDER
+
+def case_bank_order(lanes):
+    case = start_case("bank_order", lanes)
+    users = [model.UserSignal(6, 301, 64, 20.0, 1.1), model.UserSignal(10, 1500, 0, 16.0, 0.4),
+             model.UserSignal(3, 777, 128, 18.0, 2.9)]
+
+    case.note("banks A and B full, A loaded first")
+    case.burst(window([users[0]], 4.0, 71))
+    case.burst(window([users[1]], 4.0, 72))
+    case.send(model.cmd_load(), model.cmd_sweep(6, 296, 10, 0, 64, 2000))
+    case.wait()
+
+    case.note("A refilled while B waits, so B holds the older window")
+    case.burst(window([users[2]], 4.0, 73))
+    case.send(model.cmd_status(), model.cmd_load(), model.cmd_sweep(10, 1495, 10, 0, 64, 2000),
+              model.cmd_load(), model.cmd_sweep(3, 772, 10, 0, 64, 2000))
+    case.wait()
+    first, older, newer = last_sweeps(case, 3)
+    require(first.detected and first.start_count == 0, "bank_order: first window")
+    require(older.detected and older.start_count == model.WINDOW_SAMPLES,
+            "bank_order: older window")
+    require(newer.detected and newer.start_count == 2 * model.WINDOW_SAMPLES,
+            "bank_order: newer window")
+    return finish_case(case)
+
+
 CASES = {
     "workload": case_workload,
     "edges": case_edges,
@@ -580,6 +730,8 @@ CASES = {
     "bursts": case_bursts,
     "reset_base": case_reset_base,
     "reset_nocodes": case_reset_nocodes,
+    "lanes": case_lanes,
+    "bank_order": case_bank_order,
 }
 
 

@@ -223,7 +223,7 @@ def test_threshold_compares_at_full_width():
 
 
 def test_wide_span_covers_each_phase_once():
-    engine = loaded_engine([model.UserSignal(3, 7, 0, 5.0, 0.0)])
+    engine = loaded_engine([model.UserSignal(3, 7, 0, 5.0, 0.0)], lanes=12)
     engine.energy_memory[:] = -1
     words = engine.feed(model.cmd_sweep(3, 8, 2048, 0, 0, 0))
     report = engine.sweeps[-1]

@@ -15,6 +15,7 @@ module acq_tb;
   localparam int PHASE_STEPS = 16;
   localparam int LOAD_PASS_CYCLES = 512;
   localparam int STALL_CYCLES = 100000;
+  localparam int SWEEP_PASS_CYCLES = 2064;
   localparam int SETTLE_CYCLES = 400;
   localparam int MAX_ERRORS = 8;
   localparam int FIGURE_PASSES = 8;
@@ -525,12 +526,20 @@ module acq_tb;
     for (int n = 0; n < cycles && !abort_case; n++) @(posedge core_clk);
   endtask
 
+  // A sweep of many passes reports nothing until its decision, so its passes extend the wait.
+  function automatic longint stall_limit();
+    for (int i = received; i < expect_word.size() && i < received + 12; i++)
+      if (expect_kind[i] == REC_SWEEP_END)
+        return STALL_CYCLES + longint'(expect_word[i][23:12]) * SWEEP_PASS_CYCLES;
+    return STALL_CYCLES;
+  endfunction
+
   task automatic await_words(int target);
     while (received < target && !abort_case) begin
       @(posedge core_clk);
-      if (cycle - last_receive > STALL_CYCLES && cycle - last_accept > STALL_CYCLES) begin
+      if (cycle - last_receive > stall_limit() && cycle - last_accept > stall_limit()) begin
         fail($sformatf("%s missing: expected %08h, nothing arrived for %0d cycles",
-                       place(received), expect_word[received], STALL_CYCLES));
+                       place(received), expect_word[received], stall_limit()));
         finish_run();
       end
     end
@@ -542,8 +551,8 @@ module acq_tb;
     target = accepted + command_queue.size();
     while (accepted < target && !abort_case) begin
       @(posedge core_clk);
-      if (cycle - last_accept > STALL_CYCLES && cycle - last_receive > STALL_CYCLES) begin
-        fail($sformatf("command word %08h not taken for %0d cycles", command_queue[0], STALL_CYCLES));
+      if (cycle - last_accept > stall_limit() && cycle - last_receive > stall_limit()) begin
+        fail($sformatf("command word %08h not taken for %0d cycles", command_queue[0], stall_limit()));
         finish_run();
       end
     end
@@ -725,6 +734,10 @@ module acq_tb;
     case_base += words.size();
     hold_until = cycle + 20000;
     send_words(commands);
+
+    // 28 words fit the 32-word result FIFO, so every status is queued before a word leaves.
+    if (cycle >= hold_until)
+      fail($sformatf("%s: the result FIFO did not take 14 status records while res_ready was low", case_name));
   endtask
 
   // RUNNING A CASE
@@ -1059,6 +1072,8 @@ module acq_tb;
     case (test_name)
       "workload": test_workload();
       "edges": run_cases('{"edges"});
+      "lanes": run_cases('{"lanes"});
+      "bank_order": run_cases('{"bank_order"});
       "bursts": test_bursts();
       "collisions": test_collisions();
       "resets": test_resets();
