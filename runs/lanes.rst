@@ -4,7 +4,7 @@ LANES at the first synthesis
 The specification asks for ``LANES`` between 8 and 14, set after the first
 synthesis to come nearest 17,000 cells per partition. We synthesized
 ``acq_corr`` with ORFS (hierarchical, ABC_AREA) at every setting with
-``make lanes-corr`` on the RTL of commit f49eb63. Cells exclude the two
+``make lanes-corr`` on the RTL of commit f49eb63 (9, 11 and 13 on the same RTL). Cells exclude the two
 SRAM macros.
 
 .. list-table::

@@ -32,7 +32,7 @@ overflow and DRC are not measured. Area is the core area of the level.
      - --
      - --
    * - `placement`_
-     - LANES 9 commit
+     - e20c13c
      - ``acq_corr``
      - detailed placement
      - +0.988
@@ -42,7 +42,7 @@ overflow and DRC are not measured. Area is the core area of the level.
      - not run
      - 1,066,867 (1,680.00 x 635.04)
    * - `placement`_
-     - LANES 9 commit
+     - e20c13c
      - ``acq_top``
      - detailed placement
      - +0.159
