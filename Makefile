@@ -1,4 +1,3 @@
-# Liparite-ACQ build and test entry points
 
 SHELL := /bin/bash
 PYTHON ?= python3

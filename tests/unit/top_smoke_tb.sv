@@ -11,6 +11,7 @@ module top_smoke_tb;
   localparam int AMPLITUDE = 24;
   localparam int SWEEP_LEAD = 40;
   localparam int SWEEP_PHASES = 96;
+  localparam int SWEEP_PASSES = (SWEEP_PHASES + 2 + LANES - 1) / LANES;
   localparam int THRESHOLD = 20000;
   localparam int PARTIAL_BURST = 100;
   localparam int PASS_LIMIT = 2080;
@@ -383,9 +384,9 @@ module top_smoke_tb;
     check(word == {16'(first_peak.upper), 16'(first_peak.lower)}, $sformatf("detection neighbours %08h", word));
 
     expect_type(4'h3, word, at);
-    check(word == {4'h3, 4'(USER), 12'd9, 10'd0, 2'b01}, $sformatf("sweep end %08h", word));
-    $display("search: %0d cycles for 9 passes, %0d per pass", at - start_at, (at - start_at) / 9);
-    check((at - start_at) / 9 <= PASS_LIMIT, "cycles per pass");
+    check(word == {4'h3, 4'(USER), 12'(SWEEP_PASSES), 10'd0, 2'b01}, $sformatf("sweep end %08h", word));
+    $display("search: %0d cycles for %0d passes, %0d per pass", at - start_at, SWEEP_PASSES, (at - start_at) / SWEEP_PASSES);
+    check((at - start_at) / SWEEP_PASSES <= PASS_LIMIT, "cycles per pass");
 
     expect_type(4'h4, word, at);
     check(word == {4'h4, 4'(USER), 13'd0, 11'(first_peak.phase)}, $sformatf("cancel end %08h", word));
