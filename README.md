@@ -22,7 +22,7 @@ the next stage.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, slow corner, 5% OCV | 8.333 ns | setup WNS +0.988 ns (`acq_corr`), +0.159 ns (`acq_top`, estimate on the partition's view), placed with ideal clocks | runs/placement.rst |
-| search pass | at most 2,080 cycles | 2,067.9 cycles (`FIGURE search_pass_cycles`) | bench `test=workload` |
+| search pass | at most 2,080 cycles | 2,066.7 cycles (`FIGURE search_pass_cycles`) | bench `test=workload` |
 | cancellation pass | at most 2,080 cycles | 2,056 cycles (`FIGURE cancel_pass_cycles`) | bench `test=workload` |
 | decision path | at most 18 cycles | 12 cycles; an assertion holds 18 in every bench run | bench, every run |
 | cells per partition | about 17,000 (`LANES` 8 to 14) | 16,766 at `LANES = 9` | runs/lanes.rst |
@@ -34,7 +34,7 @@ the next stage.
 | `rx_fclk` skew | 0.5 ns | not built yet | |
 | per-lane capture budget | within 0.6 ns either way | not built yet | |
 | static IR drop | 2.5% per rail (1.0% partition, 1.5% top) | not run yet | |
-| sign-off | SIGNOFF PASS at both levels | lock, design and bench pass; mutants below the bar (see signoff/pending and tb/pending); the rest not run | CI |
+| sign-off | SIGNOFF PASS at both levels | lock, design and bench pass; mutants 24 of 30 (`acq_top`) and 25 of 30 with 12 of 20 in control (`acq_corr`), below the bars of 85% and 70% and listed in signoff/pending; the rest not run | CI |
 
 The figures of the bench come from the cases generated at `LANES = 9`; the
 placement figures from `make place-top` on the same commit. Figures of the
@@ -45,7 +45,7 @@ top rest on the partition's abstract and are estimates.
 Closed: the specification (doc/interface.rst, doc/plan.rst), the review
 table (doc/design_review.rst), the bit-accurate reference model and its
 generated cases, the full RTL of both levels, the self-checking bench with
-its eleven runs, the four-state reset simulation, constraints for `func`
+its twelve runs, the four-state reset simulation, constraints for `func`
 and `shift` at both levels, and the flow through detailed placement at both
 levels with the floorplan and scan check.
 
