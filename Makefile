@@ -31,7 +31,9 @@ function:
 	signoff run signoff/acq_top.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/acq_top.function
 	signoff run signoff/acq_corr.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/acq_corr.function
 
-early: place-corr abstract-corr synth-top
+# CI checks the top early on the placed partition's views.
+early:
+	$(MAKE) --no-print-directory VIEW_STAGE=3_dpl place-corr abstract-corr synth-top
 	signoff run signoff/acq_corr.toml --early build/flow/acq_corr/3_dpl.odb
 	signoff run signoff/acq_top.toml --early build/flow/acq_top/1_synth.v
 

@@ -1,18 +1,21 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD := build/flow
-FLOW_THREADS := 4
+FLOW_THREADS := 8
 LANES ?= $(shell sed -n "s/.*parameter int LANES = \([0-9]*\).*/\1/p" rtl/acq_pkg.sv)
 
 CORR_BUILD := $(FLOW_BUILD)/acq_corr
 TOP_BUILD := $(FLOW_BUILD)/acq_top
 CORR_VIEWS := $(CORR_BUILD)/views
+# The top is built on the routed partition's views. CI's early check takes
+# them from the placed partition instead, which needs no routing.
+VIEW_STAGE ?= 6_final
 
 CORR_RTL := $(wildcard rtl/acq_pkg.sv) rtl/acq_corr.sv $(sort $(wildcard rtl/corr_*.sv)) \
   rtl/acq_sram_512x32.sv rtl/acq_sram_512x64.sv rtl/acq_clock_gate.sv rtl/acq_sync.sv
 TOP_RTL := $(sort $(wildcard rtl/*.sv))
 STAGE_COMMON := flow/scripts/common.tcl flow/scripts/tracks.tcl flow/scripts/reports.tcl
 
-.PHONY: synth-corr place-corr abstract-corr check-floorplan-corr check-floorplan-corr-fault
+.PHONY: synth-corr place-corr route-corr gds-corr abstract-corr check-floorplan-corr check-floorplan-corr-fault
 .PHONY: synth-top place-top lanes-corr
 .PHONY: FORCE
 FORCE:
@@ -44,6 +47,33 @@ endef
 $(eval $(call SYNTHESIS,acq_corr,$(CORR_RTL)))
 $(eval $(call SYNTHESIS,acq_top,$(TOP_RTL) flow/acq_top/synth_canonicalize.tcl,acq_corr))
 
+# GDS
+# The layout is streamed from the final DEF with the kit's cells and macros.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_NAMES := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+SRAM_GDS := $(foreach sram,$(SRAM_NAMES),$(SRAM_DIR)/gds/$(sram).gds)
+SRAM_LEF := $(foreach sram,$(SRAM_NAMES),$(SRAM_DIR)/lef/$(sram).lef)
+
+# Arguments: level, further GDS files, further LEF files.
+define GDS
+$(FLOW_BUILD)/$(1)/6_final.gds: $(FLOW_BUILD)/$(1)/6_final.odb $(3)
+	@echo "$(1): gds"
+	@start=$$$$(date +%s); \
+	$$$$PYTHON_EXE $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	  --output $(FLOW_BUILD)/$(1)/klayout.lyt \
+	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEF) $(3) \
+	  --reference-dir $(CURDIR)/$(FLOW_BUILD)/$(1) --map-files $(PLATFORM_DIR)/sg13g2.map \
+	  > $(FLOW_BUILD)/$(1)/logs/6_gds.log 2>&1 && \
+	GDS_ALLOW_EMPTY='RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	klayout -zz -rd design_name=$(1) -rd in_def=$(FLOW_BUILD)/$(1)/6_final.def \
+	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(2)" -rd seal_file="" -rd out_file=$$@ \
+	  -rd tech_file=$(FLOW_BUILD)/$(1)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(FLOW_BUILD)/$(1)/logs/6_gds.log 2>&1 \
+	  || { rm -f $$@; tail -n 30 $(FLOW_BUILD)/$(1)/logs/6_gds.log; exit 1; }; \
+	echo "6_gds $$$$(( $$$$(date +%s) - start )) s" >> $(FLOW_BUILD)/$(1)/reports/times.txt
+endef
+
 # PHYSICAL STAGES
 # Arguments: level, stage, script, previous database, further inputs.
 define STAGE
@@ -68,8 +98,15 @@ $(eval $(call STAGE,acq_corr,2_scan,flow/scripts/scan.tcl,$(CORR_BUILD)/2_place_
 $(eval $(call STAGE,acq_corr,2_pdn,flow/acq_corr/pdn.tcl,$(CORR_BUILD)/2_scan.odb))
 $(eval $(call STAGE,acq_corr,3_gpl,flow/scripts/global_place.tcl,$(CORR_BUILD)/2_pdn.odb))
 $(eval $(call STAGE,acq_corr,3_dpl,flow/scripts/detail_place.tcl,$(CORR_BUILD)/3_gpl.odb))
+$(eval $(call STAGE,acq_corr,4_stitch,flow/acq_corr/stitch.tcl,$(CORR_BUILD)/3_dpl.odb,flow/scripts/scan_chains.tcl))
+$(eval $(call STAGE,acq_corr,4_cts,flow/scripts/cts.tcl,$(CORR_BUILD)/4_stitch.odb))
+$(eval $(call STAGE,acq_corr,5_grt,flow/scripts/global_route.tcl,$(CORR_BUILD)/4_cts.odb))
+$(eval $(call STAGE,acq_corr,5_drt,flow/scripts/detail_route.tcl,$(CORR_BUILD)/5_grt.odb))
+$(eval $(call STAGE,acq_corr,6_final,flow/scripts/final.tcl,$(CORR_BUILD)/5_drt.odb))
+$(eval $(call GDS,acq_corr,$(SRAM_GDS)))
 
-CORR_VIEW_FILES := $(CORR_VIEWS)/acq_corr.lef $(foreach corner,slow typ fast,$(CORR_VIEWS)/acq_corr_$(corner).lib)
+CORR_VIEW_FILES := $(CORR_VIEWS)/acq_corr.lef $(foreach corner,slow typ fast,$(CORR_VIEWS)/acq_corr_$(corner).lib \
+  $(CORR_VIEWS)/acq_corr_latency_$(corner).txt)
 
 $(eval $(call STAGE,acq_top,2_floorplan,flow/acq_top/floorplan.tcl,$(TOP_BUILD)/1_synth.v,$(CORR_VIEW_FILES)))
 $(eval $(call STAGE,acq_top,2_place_macros_pins,flow/acq_top/macros_pins.tcl,$(TOP_BUILD)/2_floorplan.odb))
@@ -77,6 +114,7 @@ $(eval $(call STAGE,acq_top,2_scan,flow/scripts/scan.tcl,$(TOP_BUILD)/2_place_ma
 $(eval $(call STAGE,acq_top,2_pdn,flow/acq_top/pdn.tcl,$(TOP_BUILD)/2_scan.odb))
 $(eval $(call STAGE,acq_top,3_gpl,flow/scripts/global_place.tcl,$(TOP_BUILD)/2_pdn.odb))
 $(eval $(call STAGE,acq_top,3_dpl,flow/scripts/detail_place.tcl,$(TOP_BUILD)/3_gpl.odb))
+$(eval $(call STAGE,acq_top,4_stitch,flow/acq_top/stitch.tcl,$(TOP_BUILD)/3_dpl.odb,flow/scripts/scan_chains.tcl))
 
 # PARTITION VIEWS
 # One session per corner, since a session with several corners loaded gives
@@ -85,19 +123,21 @@ $(CORR_VIEW_FILES): $(CORR_VIEWS)/views.hash
 	@echo "acq_corr: views"
 	@mkdir -p $(CORR_VIEWS)
 	@for corner in slow typ fast; do \
-	  CORNER=$$corner LEVEL=acq_corr BUILD=$(CORR_BUILD) openroad -no_init -exit -threads $(FLOW_THREADS) \
+	  VIEW_STAGE=$(VIEW_STAGE) CORNER=$$corner LEVEL=acq_corr BUILD=$(CORR_BUILD) openroad -no_init -exit -threads $(FLOW_THREADS) \
 	    flow/scripts/abstract.tcl > $(CORR_BUILD)/logs/views_$$corner.log 2>&1 \
 	    || { tail -n 30 $(CORR_BUILD)/logs/views_$$corner.log; exit 1; }; \
 	done
 
-$(CORR_VIEWS)/views.hash: $(CORR_BUILD)/3_dpl.odb FORCE
+$(CORR_VIEWS)/views.hash: $(CORR_BUILD)/$(VIEW_STAGE).odb FORCE
 	@mkdir -p $(CORR_VIEWS)
-	@flow/scripts/hash_inputs.sh $@ flow/scripts/abstract.tcl $(CORR_BUILD)/3_dpl.odb \
-	  constraints/acq_corr_func.sdc $(STAGE_COMMON) flow/acq_corr/settings.tcl
+	@flow/scripts/hash_inputs.sh $@ flow/scripts/abstract.tcl $(CORR_BUILD)/$(VIEW_STAGE).odb \
+	  constraints/acq_corr_func.sdc $(STAGE_COMMON) flow/acq_corr/settings.tcl VIEW_STAGE=$(VIEW_STAGE)
 
 # TARGETS
 synth-corr: $(CORR_BUILD)/1_synth.v
 place-corr: $(CORR_BUILD)/3_dpl.odb
+route-corr: $(CORR_BUILD)/6_final.odb
+gds-corr: $(CORR_BUILD)/6_final.gds
 abstract-corr: $(CORR_VIEW_FILES)
 synth-top: $(TOP_BUILD)/1_synth.v
 place-top: $(TOP_BUILD)/3_dpl.odb

@@ -47,4 +47,18 @@ set max_routing_layer Metal5
 
 # PLACEMENT
 set place_density 0.60
-set threads 4
+set threads 8
+
+# CLOCK TREE
+# Liberty's fanout limit of 8 binds clock nets too.
+set cts_root_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size 7
+set cts_cluster_diameter 60
+set cts_buffer_distance 120
+set hold_margin 0.1
+
+# ROUTING
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set min_clock_layer Metal3
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

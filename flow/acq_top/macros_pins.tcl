@@ -124,4 +124,16 @@ set south_pins [ports_matching {scan_*}]
 set start [snap [expr {$centre - [llength $south_pins] * $step / 2.0}]]
 place_row $south_pins south $start $step $vertical_pin_layers
 
+# CLOCK ROOTS
+# The core clock's multiplexer stands at the die centre between the four
+# partition clock pins, the receiver's beside its clock pin.
+set rx_pin_box [[$block findBTerm rx_fclk] getBBox]
+foreach {name x y} [list \
+    $core_clock_root_instance $centre [expr {($band_bottom + $band_top) / 2.0}] \
+    $rx_clock_root_instance [expr {$core_left + $macro_halo}] [ord::dbu_to_microns [$rx_pin_box yMin]]] {
+  set inst [$block findInst $name]
+  $inst setLocation [ord::microns_to_dbu [snap $x]] [ord::microns_to_dbu [expr {round($y / 3.78) * 3.78}]]
+  $inst setPlacementStatus FIRM
+}
+
 save_stage 2_place_macros_pins

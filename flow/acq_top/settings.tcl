@@ -40,6 +40,11 @@ set pin_depth 1.0
 set scan_enable scan_en
 set scan_chains 8
 set scan_clock_mixing no_mix
+set core_clock_root u_core_clk_mux
+set rx_clock_root u_rx_clk_mux
+# Chain and its segment, segments counted from the west. Partitions 0 and
+# 2 stand on the west side.
+set chain_slots {0 0 1 1 4 2 5 3 2 4 3 5 6 6 7 7}
 
 # GRID
 set grid_layers {Metal5 TopMetal1 TopMetal2}
@@ -50,4 +55,22 @@ set max_routing_layer TopMetal2
 
 # PLACEMENT
 set place_density 0.60
-set threads 4
+set threads 8
+
+# CLOCK TREES
+# Liberty's fanout limit of 8 binds clock nets too.
+set core_clock_root_instance u_clock_reset/u_core_clk_mux
+set rx_clock_root_instance u_clock_reset/u_rx_clk_mux
+set cts_root_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size 7
+set cts_cluster_diameter 60
+set cts_buffer_distance 120
+set capture_flop_patterns {u_rx_capture/rise_* u_rx_capture/fall_*}
+set capture_inverter u_rx_capture/u_rx_clk_inv
+set capture_buffer_cell sg13g2_buf_4
+set partition_buffer_cell sg13g2_buf_16
+set padding_cell sg13g2_dlygate4sd3_1
+set padding_step 0.3
+set padding_limit 40
+set hold_margin 0.1

@@ -9,16 +9,41 @@ read_liberty $platform/lib/sg13g2_stdcell_[dict get $corner_names $corner].lib
 foreach macro $macros {
   read_liberty $sram_dir/lib/${macro}_[dict get $sram_corners $corner].lib
 }
-read_db $build/3_dpl.odb
+read_db $build/$::env(VIEW_STAGE).odb
 
 # CONSTRAINTS
 set ::writing_timing_view 1
-read_sdc constraints/${level}_func.sdc
-set_parasitics
-estimate_parasitics -placement
+# A placed partition has ideal clocks and estimated wires, a routed one its
+# tree and extracted parasitics.
+if {$::env(VIEW_STAGE) eq "6_final"} {
+  set ::clock_tree_built 1
+  read_sdc constraints/${level}_func.sdc
+  set_parasitics
+  read_spef $build/6_final.spef
+} else {
+  read_sdc constraints/${level}_func.sdc
+  set_parasitics
+  estimate_parasitics -placement
+}
 
 # VIEWS
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
 }
+
+# INTERNAL CLOCK LATENCY
+# The top balances its own sinks against the mean arrival at the
+# partition's registers and SRAMs, which the timing view does not show.
+set total 0.0
+set count 0
+foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */A_CLK]] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] eq "sg13g2_slgcp_1"} continue
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq ""} continue
+  set total [expr {$total + $arrival}]
+  incr count
+}
+set latency [open $views/${level}_latency_$corner.txt w]
+puts $latency [format "clock_latency_ns %.4f\nsinks %d" [expr {$total / $count}] $count]
+close $latency

@@ -1,0 +1,207 @@
+source flow/scripts/common.tcl
+source flow/scripts/reports.tcl
+source flow/scripts/clock_roots.tcl
+load_stage 4_stitch
+set block [ord::get_db_block]
+set core_mux [$block findInst $core_clock_root_instance]
+set rx_mux [$block findInst $rx_clock_root_instance]
+set core_root [[$core_mux findITerm X] getNet]
+set rx_root [[$rx_mux findITerm X] getNet]
+
+proc new_cell {master name location} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc centre_of {insts} {
+  set x 0
+  set y 0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+}
+
+# SRAM AND PARTITION CLOCK PINS
+# Both leave the tree builder's macro tree. SRAMs hang on the last buffer of
+# their output registers, the partitions on a branch of their own.
+set sram_clocks {}
+set partition_clocks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  if {[$master getName] in $macros} {
+    set clock [$inst findITerm A_CLK]
+    lappend sram_clocks $inst
+  } else {
+    set clock [$inst findITerm core_clk]
+    lappend partition_clocks $clock
+  }
+  if {[$clock getNet] ne $core_root} { error "[$inst getName] is not clocked from the core root" }
+  $clock disconnect
+}
+
+# RECEIVER CAPTURE BRANCH
+# The ten capture flops take the receiver clock through one buffer beside
+# them, the falling-edge ones through the local inverter after it, outside
+# the tree that balances the FIFO and assembly flops.
+set capture_flops {}
+foreach inst [$block getInsts] {
+  foreach pattern $capture_flop_patterns {
+    if {[string match $pattern [$inst getName]]} { lappend capture_flops $inst }
+  }
+}
+set inverter [$block findInst $capture_inverter]
+set capture_buffer [new_cell $capture_buffer_cell rx_capture_clkbuf [centre_of $capture_flops]]
+[$capture_buffer findITerm A] connect $rx_root
+set capture_net [odb::dbNet_create $block rx_capture_clk]
+$capture_net setSigType CLOCK
+[$capture_buffer findITerm X] connect $capture_net
+set inverted_net [[$inverter findITerm Y] getNet]
+foreach inst $capture_flops {
+  set clock [$inst findITerm CLK]
+  if {[$clock getNet] eq $rx_root} {
+    $clock disconnect
+    $clock connect $capture_net
+  } elseif {[$clock getNet] ne $inverted_net} {
+    error "[$inst getName] is neither on the receiver root nor behind the inverter"
+  }
+}
+[$inverter findITerm A] disconnect
+[$inverter findITerm A] connect $capture_net
+set_cts_config -skip_nets [list [$capture_net getName] [$inverted_net getName]]
+
+# TREES
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -distance_between_buffers $cts_buffer_distance -repair_clock_nets
+
+proc output_register_leaf {inst} {
+  set best NULL
+  set best_loads 1000
+  foreach pin [$inst getITerms] {
+    if {![string match A_DOUT* [[$pin getMTerm] getName]] || [$pin getNet] eq "NULL"} continue
+    foreach load [[$pin getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      set clock [[$load getInst] findITerm CLK]
+      if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+      set loads [llength [[$clock getNet] getITerms]]
+      if {$loads < $best_loads} {
+        set best [$clock getNet]
+        set best_loads $loads
+      }
+    }
+  }
+  if {$best eq "NULL"} { error "no output register leaf for [$inst getName]" }
+  return [list $best $best_loads]
+}
+
+set sram_report [open $build/reports/sram_clock_leaves.txt w]
+foreach inst $sram_clocks {
+  lassign [output_register_leaf $inst] leaf loads
+  [$inst findITerm A_CLK] connect $leaf
+  puts $sram_report "[$inst getName] [$leaf getName] [expr {$loads + 1}]"
+}
+close $sram_report
+
+# PARTITION BRANCH
+# The four partition clock pins stand round the die centre, next to the
+# root multiplexer, on one buffer.
+set partition_buffer [new_cell $partition_buffer_cell partition_clkbuf [centre_of [list $core_mux]]]
+[$partition_buffer findITerm A] connect $core_root
+set partition_net [odb::dbNet_create $block partition_clk]
+$partition_net setSigType CLOCK
+[$partition_buffer findITerm X] connect $partition_net
+foreach clock $partition_clocks { $clock connect $partition_net }
+
+# BAND PADDING
+# The band's sinks would see the clock long before the partitions' own
+# registers do. One shared chain of buffers after the root multiplexer
+# delays all of them, so that the trees differ only below the root.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set views_latency 0.0
+set latency_file [open $block_dir/acq_corr_latency_slow.txt]
+foreach line [split [read $latency_file] \n] {
+  if {[lindex $line 0] eq "clock_latency_ns"} { set views_latency [lindex $line 1] }
+}
+close $latency_file
+if {$views_latency <= 0.0} { error "no internal clock latency in the partition's views" }
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
+  return [expr {$total / [llength $pins]}]
+}
+
+set partition_pins {}
+foreach clock $partition_clocks {
+  lappend partition_pins [get_pins [[$clock getInst] getName]/core_clk]
+}
+set band_pins {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] ne "NULL"} {
+    if {[string match *$core_clock_root_instance* [lindex [clock_root $inst] 0]]} {
+      lappend band_pins [get_pins [$inst getName]/CLK]
+    }
+  } elseif {$inst in $sram_clocks} {
+    lappend band_pins [get_pins [$inst getName]/A_CLK]
+  }
+}
+
+set target [expr {[mean_arrival $partition_pins] + $views_latency}]
+set band_loads {}
+foreach iterm [$core_root getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getInst] ne $partition_buffer} { lappend band_loads $iterm }
+}
+set chain_net $core_root
+set stages 0
+set location [centre_of [list $core_mux]]
+while {[mean_arrival $band_pins] < $target - $padding_step / 2.0} {
+  set stage [new_cell $padding_cell clock_padding_$stages $location]
+  [$stage findITerm A] connect $chain_net
+  set chain_net [odb::dbNet_create $block clock_padding_net_$stages]
+  $chain_net setSigType CLOCK
+  [$stage findITerm X] connect $chain_net
+  foreach iterm $band_loads {
+    $iterm disconnect
+    $iterm connect $chain_net
+  }
+  incr stages
+  estimate_parasitics -placement
+  puts [format "padding stage %d: band mean %.3f ns, target %.3f ns" $stages [mean_arrival $band_pins] $target]
+  if {$stages > $padding_limit} { error "band padding needs more than $padding_limit stages" }
+}
+set padding_report [open $build/reports/clock_padding.txt w]
+puts $padding_report [format "partition_sink_mean_ns %.3f\nband_sink_mean_ns %.3f\npadding_stages %d" \
+  $target [mean_arrival $band_pins] $stages]
+close $padding_report
+
+# LEGALIZATION
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+global_connect
+
+# TIMING REPAIR
+# Port budgets follow the tree once it is built, so the constraints are read
+# again with propagated clocks.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.1 -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+repair_design
+detailed_placement
+check_placement
+global_connect
+estimate_parasitics -placement
+
+save_stage 4_cts
+write_reports 4_cts
+report_clock_skew > $build/reports/4_cts.skew.txt

@@ -1,0 +1,106 @@
+source flow/scripts/common.tcl
+source flow/scripts/scan_chains.tcl
+source flow/scripts/clock_roots.tcl
+load_stage 3_dpl
+set block [ord::get_db_block]
+
+set core_flops {}
+set rx_rising {}
+set rx_falling {}
+foreach inst [scan_flops $block] {
+  lassign [clock_root $inst] root inversions
+  if {[string match *$rx_clock_root* $root]} {
+    if {$inversions % 2} { lappend rx_falling $inst } else { lappend rx_rising $inst }
+  } elseif {[string match *$core_clock_root* $root]} {
+    lappend core_flops $inst
+  } else {
+    error "[$inst getName]: clock root $root is neither tree"
+  }
+}
+puts "top flops: [llength $core_flops] core, [llength $rx_rising] rx rising, [llength $rx_falling] rx falling"
+
+# SYNCHRONIZER FIRST STAGES
+# A flop inside a synchronizer whose data does not come from another stage
+# of the same synchronizer is a first stage, and no chain may end on one.
+proc first_stage {inst} {
+  set name [$inst getName]
+  if {![regexp {^(.*_sync)/} $name -> prefix]} { return 0 }
+  set net [[$inst findITerm D] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match $prefix/* [[$iterm getInst] getName]]} { return 0 }
+  }
+  return 1
+}
+
+# SEGMENTS
+# Top flops are cut west to east into one segment for each chain, sized so
+# that every chain carries the same share of them. The receiver's flops go
+# behind a lockup latch at the end of the chain that gets the westmost
+# segment, rising-edge flops ahead of falling-edge ones.
+set receiver [concat [serpentine $rx_rising 2] [serpentine $rx_falling 2]]
+set top_count [expr {[llength $core_flops] + [llength $receiver]}]
+set share [expr {double($top_count) / $scan_chains}]
+set by_x [lsort -command {apply {{a b} {
+  expr {[lindex [flop_centre $a] 0] - [lindex [flop_centre $b] 0]}
+}}} $core_flops]
+set segments {}
+set first 0
+for {set slot 0} {$slot < $scan_chains} {incr slot} {
+  set size [expr {round(($slot + 1) * $share) - round($slot * $share)}]
+  if {$slot == 0} { set size [expr {$size - [llength $receiver]}] }
+  lappend segments [serpentine [lrange $by_x $first [expr {$first + $size - 1}]] 2]
+  incr first $size
+}
+if {$first != [llength $core_flops]} { error "segments hold $first of [llength $core_flops] core flops" }
+
+# CHAINS
+# Chain 2k+j enters partition k's chain j, then runs through its segment.
+set record [open $build/reports/scan_chains.txt w]
+foreach {chain slot} $chain_slots {
+  set partition u_corr[expr {$chain / 2}]
+  set index [expr {$chain % 2}]
+  set inst [$block findInst $partition]
+  set elements [list [list [$inst findITerm scan_in\[$index\]] [$inst findITerm scan_out\[$index\]]]]
+  set segment [lindex $segments $slot]
+
+  # No end on a synchronizer's first stage
+  if {[first_stage [lindex $segment end]]} {
+    set segment [concat [lrange $segment 0 end-2] [lindex $segment end] [lindex $segment end-1]]
+  }
+  lappend elements {*}$segment
+
+  # Lockup latch, open while the core tree's clock is low
+  if {$slot == 0} {
+    set last [lindex $segment end]
+    set latch [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dllrq_1] scan_lockup_$chain]
+    $latch setLocation {*}[flop_centre $last]
+    $latch setPlacementStatus PLACED
+    [$latch findITerm GATE_N] connect [[$last findITerm CLK] getNet]
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tiehi] scan_lockup_tie_$chain]
+    $tie setLocation {*}[flop_centre $last]
+    $tie setPlacementStatus PLACED
+    set high [odb::dbNet_create $block scan_lockup_high_$chain]
+    [$tie findITerm L_HI] connect $high
+    [$latch findITerm RESET_B] connect $high
+    lappend elements [list [$latch findITerm D] [$latch findITerm Q]]
+    lappend elements {*}$receiver
+    if {[first_stage [lindex $elements end]]} { error "chain $chain ends on a first stage" }
+  }
+
+  stitch_chain $block $chain scan_in\[$chain\] scan_out\[$chain\] $elements
+  write_chain $record $chain scan_in\[$chain\] scan_out\[$chain\] $elements
+  puts "chain $chain: [llength $elements] elements"
+}
+close $record
+
+# LEGALIZATION
+global_connect
+detailed_placement
+check_placement
+estimate_parasitics -placement
+repair_design
+
+detailed_placement
+check_placement
+global_connect
+save_stage 4_stitch
