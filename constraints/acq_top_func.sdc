@@ -46,10 +46,16 @@ set_output_delay {*}$outside -min 0.0 [get_ports {res_valid res_data[*]}]
 # SCAN PORTS
 # The chains stay connected in functional mode, where they get the share of
 # the period that shift mode gives them.
+# Chain 0 ends in the receiver's segment, so its output is timed against
+# the receiver clock.
 set_input_delay {*}$outside -max 3.333 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 3.333 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+set core_scan_outputs [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay {*}$outside -max 3.333 $core_scan_outputs
+set_output_delay {*}$outside -min 0.0 $core_scan_outputs
+set receiver_side [at_mean_arrival rx_fclk]
+set_output_delay {*}$receiver_side -max 8.0 [get_ports {scan_out[0]}]
+set_output_delay {*}$receiver_side -min 0.0 [get_ports {scan_out[0]}]
 
 # RESET PORTS
 # Both resets are asserted asynchronously at the pins. They enter the core
@@ -89,3 +95,11 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_pins u_rx_capture/u_ca
 # released on rx_fclk edges, like a reset.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins u_clock_reset/u_rx_flush_sync/*/RESET_B]
 set_false_path -hold -from [get_clocks core_clk] -to [get_pins u_clock_reset/u_rx_flush_sync/*/RESET_B]
+
+# Scan lockup latch into the receiver's segment. Functional mode holds the
+# shift enable low, so the path carries nothing, but it keeps a bound.
+set lockup_latches [get_cells -quiet scan_lockup_*]
+if {[llength $lockup_latches]} {
+  set_max_delay 8.0 -ignore_clock_latency -from $lockup_latches -to [get_clocks rx_fclk]
+  set_false_path -hold -from $lockup_latches -to [get_clocks rx_fclk]
+}

@@ -16,7 +16,7 @@ TOP_RTL := $(sort $(wildcard rtl/*.sv))
 STAGE_COMMON := flow/scripts/common.tcl flow/scripts/tracks.tcl flow/scripts/reports.tcl
 
 .PHONY: synth-corr place-corr route-corr gds-corr abstract-corr check-floorplan-corr check-floorplan-corr-fault
-.PHONY: synth-top place-top lanes-corr
+.PHONY: synth-top place-top route-top gds-top lanes-corr
 .PHONY: FORCE
 FORCE:
 
@@ -99,7 +99,7 @@ $(eval $(call STAGE,acq_corr,2_pdn,flow/acq_corr/pdn.tcl,$(CORR_BUILD)/2_scan.od
 $(eval $(call STAGE,acq_corr,3_gpl,flow/scripts/global_place.tcl,$(CORR_BUILD)/2_pdn.odb))
 $(eval $(call STAGE,acq_corr,3_dpl,flow/scripts/detail_place.tcl,$(CORR_BUILD)/3_gpl.odb))
 $(eval $(call STAGE,acq_corr,4_stitch,flow/acq_corr/stitch.tcl,$(CORR_BUILD)/3_dpl.odb,flow/scripts/scan_chains.tcl))
-$(eval $(call STAGE,acq_corr,4_cts,flow/scripts/cts.tcl,$(CORR_BUILD)/4_stitch.odb))
+$(eval $(call STAGE,acq_corr,4_cts,flow/scripts/cts.tcl,$(CORR_BUILD)/4_stitch.odb,flow/scripts/clock_roots.tcl))
 $(eval $(call STAGE,acq_corr,5_grt,flow/scripts/global_route.tcl,$(CORR_BUILD)/4_cts.odb))
 $(eval $(call STAGE,acq_corr,5_drt,flow/scripts/detail_route.tcl,$(CORR_BUILD)/5_grt.odb))
 $(eval $(call STAGE,acq_corr,6_final,flow/scripts/final.tcl,$(CORR_BUILD)/5_drt.odb))
@@ -114,7 +114,12 @@ $(eval $(call STAGE,acq_top,2_scan,flow/scripts/scan.tcl,$(TOP_BUILD)/2_place_ma
 $(eval $(call STAGE,acq_top,2_pdn,flow/acq_top/pdn.tcl,$(TOP_BUILD)/2_scan.odb))
 $(eval $(call STAGE,acq_top,3_gpl,flow/scripts/global_place.tcl,$(TOP_BUILD)/2_pdn.odb))
 $(eval $(call STAGE,acq_top,3_dpl,flow/scripts/detail_place.tcl,$(TOP_BUILD)/3_gpl.odb))
-$(eval $(call STAGE,acq_top,4_stitch,flow/acq_top/stitch.tcl,$(TOP_BUILD)/3_dpl.odb,flow/scripts/scan_chains.tcl))
+$(eval $(call STAGE,acq_top,4_stitch,flow/acq_top/stitch.tcl,$(TOP_BUILD)/3_dpl.odb,flow/scripts/scan_chains.tcl flow/scripts/clock_roots.tcl))
+$(eval $(call STAGE,acq_top,4_cts,flow/acq_top/cts.tcl,$(TOP_BUILD)/4_stitch.odb,flow/scripts/clock_roots.tcl))
+$(eval $(call STAGE,acq_top,5_grt,flow/scripts/global_route.tcl,$(TOP_BUILD)/4_cts.odb))
+$(eval $(call STAGE,acq_top,5_drt,flow/scripts/detail_route.tcl,$(TOP_BUILD)/5_grt.odb))
+$(eval $(call STAGE,acq_top,6_final,flow/scripts/final.tcl,$(TOP_BUILD)/5_drt.odb))
+$(eval $(call GDS,acq_top,$(SRAM_GDS) $(CORR_BUILD)/6_final.gds,$(CORR_VIEWS)/acq_corr.lef))
 
 # PARTITION VIEWS
 # One session per corner, since a session with several corners loaded gives
@@ -141,6 +146,8 @@ gds-corr: $(CORR_BUILD)/6_final.gds
 abstract-corr: $(CORR_VIEW_FILES)
 synth-top: $(TOP_BUILD)/1_synth.v
 place-top: $(TOP_BUILD)/3_dpl.odb
+route-top: $(TOP_BUILD)/6_final.odb
+gds-top: $(TOP_BUILD)/6_final.gds
 
 check-floorplan-corr: $(CORR_BUILD)/3_dpl.odb
 	LEVEL=acq_corr BUILD=$(CORR_BUILD) openroad -no_init -exit -threads $(FLOW_THREADS) scripts/check_floorplan.tcl

@@ -119,10 +119,10 @@ $partition_net setSigType CLOCK
 [$partition_buffer findITerm X] connect $partition_net
 foreach clock $partition_clocks { $clock connect $partition_net }
 
-# BAND PADDING
-# The band's sinks would see the clock long before the partitions' own
-# registers do. One shared chain of buffers after the root multiplexer
-# delays all of them, so that the trees differ only below the root.
+# PADDING
+# One shared chain after the root multiplexer delays whichever side would see
+# the clock first: the band's sinks as a whole, or the partition branch,
+# whose registers lie the partition's internal latency behind its pins.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set views_latency 0.0
@@ -154,32 +154,49 @@ foreach inst [$block getInsts] {
   }
 }
 
-set target [expr {[mean_arrival $partition_pins] + $views_latency}]
+proc partition_mean {} {
+  global partition_pins views_latency
+  return [expr {[mean_arrival $partition_pins] + $views_latency}]
+}
+
 set band_loads {}
 foreach iterm [$core_root getITerms] {
   if {[$iterm isInputSignal] && [$iterm getInst] ne $partition_buffer} { lappend band_loads $iterm }
 }
+if {[mean_arrival $band_pins] < [partition_mean]} {
+  set padded band
+  set loads $band_loads
+  set cell $band_padding_cell
+  set step $band_padding_step
+} else {
+  set padded partitions
+  set loads [list [$partition_buffer findITerm A]]
+  set cell $partition_padding_cell
+  set step $partition_padding_step
+}
 set chain_net $core_root
 set stages 0
 set location [centre_of [list $core_mux]]
-while {[mean_arrival $band_pins] < $target - $padding_step / 2.0} {
-  set stage [new_cell $padding_cell clock_padding_$stages $location]
+while {abs([mean_arrival $band_pins] - [partition_mean]) > $step / 2.0} {
+  set stage [new_cell $cell clock_padding_$stages $location]
   [$stage findITerm A] connect $chain_net
   set chain_net [odb::dbNet_create $block clock_padding_net_$stages]
   $chain_net setSigType CLOCK
   [$stage findITerm X] connect $chain_net
-  foreach iterm $band_loads {
+  foreach iterm $loads {
     $iterm disconnect
     $iterm connect $chain_net
   }
   incr stages
   estimate_parasitics -placement
-  puts [format "padding stage %d: band mean %.3f ns, target %.3f ns" $stages [mean_arrival $band_pins] $target]
-  if {$stages > $padding_limit} { error "band padding needs more than $padding_limit stages" }
+  puts [format "padding stage %d on the %s: band mean %.3f ns, partition mean %.3f ns" \
+    $stages $padded [mean_arrival $band_pins] [partition_mean]]
+  if {$stages > $padding_limit} { error "padding needs more than $padding_limit stages" }
+  if {($padded eq "band") != ([mean_arrival $band_pins] < [partition_mean])} break
 }
 set padding_report [open $build/reports/clock_padding.txt w]
-puts $padding_report [format "partition_sink_mean_ns %.3f\nband_sink_mean_ns %.3f\npadding_stages %d" \
-  $target [mean_arrival $band_pins] $stages]
+puts $padding_report [format "partition_sink_mean_ns %.3f\nband_sink_mean_ns %.3f\npadded %s\npadding_stages %d" \
+  [partition_mean] [mean_arrival $band_pins] $padded $stages]
 close $padding_report
 
 # LEGALIZATION
@@ -194,9 +211,9 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 0.1 -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
-repair_design
 detailed_placement
 check_placement
 global_connect

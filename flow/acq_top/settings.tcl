@@ -52,6 +52,9 @@ set grid_layers {Metal5 TopMetal1 TopMetal2}
 # ROUTING
 set min_routing_layer Metal2
 set max_routing_layer TopMetal2
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15}
+set min_clock_layer Metal3
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # PLACEMENT
 set place_density 0.60
@@ -70,7 +73,9 @@ set capture_flop_patterns {u_rx_capture/rise_* u_rx_capture/fall_*}
 set capture_inverter u_rx_capture/u_rx_clk_inv
 set capture_buffer_cell sg13g2_buf_4
 set partition_buffer_cell sg13g2_buf_16
-set padding_cell sg13g2_dlygate4sd3_1
-set padding_step 0.3
+set band_padding_cell sg13g2_dlygate4sd3_1
+set band_padding_step 0.6
+set partition_padding_cell sg13g2_buf_8
+set partition_padding_step 0.08
 set padding_limit 40
 set hold_margin 0.1

@@ -4,6 +4,19 @@ source flow/scripts/clock_roots.tcl
 load_stage 3_dpl
 set block [ord::get_db_block]
 
+# SYNCHRONIZER FIRST STAGES
+# A flop inside a synchronizer whose data does not come from another stage
+# of the same synchronizer is a first stage, and no chain may end on one.
+proc first_stage {inst} {
+  set name [$inst getName]
+  if {![regexp {^(.*_sync)/} $name -> prefix]} { return 0 }
+  set net [[$inst findITerm D] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match $prefix/* [[$iterm getInst] getName]]} { return 0 }
+  }
+  return 1
+}
+
 set core_flops {}
 set rx_rising {}
 set rx_falling {}
@@ -19,25 +32,18 @@ foreach inst [scan_flops $block] {
 }
 puts "top flops: [llength $core_flops] core, [llength $rx_rising] rx rising, [llength $rx_falling] rx falling"
 
-# SYNCHRONIZER FIRST STAGES
-# A flop inside a synchronizer whose data does not come from another stage
-# of the same synchronizer is a first stage, and no chain may end on one.
-proc first_stage {inst} {
-  set name [$inst getName]
-  if {![regexp {^(.*_sync)/} $name -> prefix]} { return 0 }
-  set net [[$inst findITerm D] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match $prefix/* [[$iterm getInst] getName]]} { return 0 }
-  }
-  return 1
-}
-
 # SEGMENTS
 # Top flops are cut west to east into one segment for each chain, sized so
 # that every chain carries the same share of them. The receiver's flops go
 # behind a lockup latch at the end of the chain that gets the westmost
-# segment, rising-edge flops ahead of falling-edge ones.
-set receiver [concat [serpentine $rx_rising 2] [serpentine $rx_falling 2]]
+# segment, rising-edge flops ahead of falling-edge ones, since the latch is
+# open while the clock is low. The last flop is a rising-edge one again, so
+# that scan_out gets a whole cycle.
+set rising_order [serpentine $rx_rising 2]
+set final_index [expr {[llength $rising_order] - 1}]
+while {[first_stage [lindex $rising_order $final_index]]} { incr final_index -1 }
+set final_flop [lindex $rising_order $final_index]
+set receiver [concat [lreplace $rising_order $final_index $final_index] [serpentine $rx_falling 2] [list $final_flop]]
 set top_count [expr {[llength $core_flops] + [llength $receiver]}]
 set share [expr {double($top_count) / $scan_chains}]
 set by_x [lsort -command {apply {{a b} {

@@ -1,5 +1,6 @@
 source flow/scripts/common.tcl
 source flow/scripts/reports.tcl
+source flow/scripts/clock_roots.tcl
 load_stage 4_stitch
 set block [ord::get_db_block]
 
@@ -20,7 +21,7 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
-  -distance_between_buffers $cts_buffer_distance -balance_levels -repair_clock_nets
+  -distance_between_buffers $cts_buffer_distance -repair_clock_nets
 
 proc output_register_leaf {inst} {
   set best NULL
@@ -52,6 +53,8 @@ foreach entry $sram_clocks {
 }
 close $sram_report
 
+puts "clock nets split for fanout: [split_clock_fanout 8]"
+
 # LEGALIZATION
 set_placement_padding -global -left 1 -right 1
 detailed_placement
@@ -64,9 +67,9 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 0.1 -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
-repair_design
 detailed_placement
 check_placement
 global_connect

@@ -9,16 +9,20 @@ load_stage 5_drt
 filler_placement $fill_cells
 global_connect
 
+# RESULTS
+# The database and DEF are written ahead of extraction, which drops the
+# router's patches.
+save_stage 6_final
+write_def $build/6_final.def
+write_verilog $build/6_final.v
+
 # EXTRACTION
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
 read_spef $build/6_final.spef
 
-# RESULTS
-save_stage 6_final
-write_def $build/6_final.def
-write_verilog $build/6_final.v
+# REPORTS
 write_reports 6_final
 report_clock_skew > $build/reports/6_final.skew.txt
 check_antennas -report_file $build/reports/6_final.antenna.rpt

@@ -4,6 +4,41 @@ source flow/scripts/reports.tcl
 set ::clock_tree_built 1
 load_stage 4_cts
 
+# PARTITION ANTENNAS
+# A partition's abstract carries no antenna values, so every net across its
+# edge gets a diode beside the partition pin and beside each gate that the
+# partition drives.
+if {[info exists blocks]} {
+  set block [ord::get_db_block]
+  set diode [[ord::get_db] findMaster sg13g2_antennanp]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $blocks} continue
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      set targets [list $pin]
+      if {[$pin isOutputSignal]} {
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} { lappend targets $load }
+        }
+      }
+      foreach target $targets {
+        set box [$target getBBox]
+        set cell [odb::dbInst_create $block $diode partition_diode_$count]
+        $cell setLocation [$box xMin] [$box yMin]
+        $cell setPlacementStatus PLACED
+        [$cell findITerm A] connect $net
+        incr count
+      }
+    }
+  }
+  puts "partition diodes: $count"
+  detailed_placement
+  check_placement
+  global_connect
+}
+
 # GLOBAL ROUTING
 # Lower layers keep more of their tracks for pin access, which shortens
 # detailed routing.
