@@ -50,11 +50,21 @@ picture: place-top
 	$$PYTHON_EXE scripts/layout_picture.py build/picture/acq_top.def runs/acq_top_placed.png build/flow/acq_corr/views/acq_corr.lef
 
 # FULL SIGN-OFF, OUTSIDE CI
+# Both levels are built to GDS, the partition is signed off before the top,
+# and the project's own reports follow. A failing verdict does not stop the
+# rest, but the target fails at the end if any step failed.
 signoff:
-	signoff run signoff/acq_corr.toml
-	signoff run signoff/acq_top.toml
+	@status=0; \
+	$(MAKE) --no-print-directory gds-corr abstract-corr || status=1; \
+	signoff run signoff/acq_corr.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory gds-top || status=1; \
+	signoff run signoff/acq_top.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory own-reports scan-shift || status=1; \
+	exit $$status
 
 -include flow/flow.mk
+-include flow/reports.mk
+-include tests/scan/scan.mk
 -include tests/unit/corr.mk
 -include tests/unit/top.mk
 -include tests/unit/rx.mk

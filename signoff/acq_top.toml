@@ -41,3 +41,18 @@ name = ["rx_data*", "rx_frame", "cmd_*", "res_*"]
 modes = ["shift"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
+
+# SCAN
+# The flow swaps every flop for its scan twin and stitches the eight chains
+# after placement; the RTL drives scan_out low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement"
+
+# The lockup latch passes chain 0 from the core tree into the receiver's.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_0"]
+reason = "scan lockup latch between the core and receiver clock trees"

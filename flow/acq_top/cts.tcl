@@ -119,6 +119,52 @@ $partition_net setSigType CLOCK
 [$partition_buffer findITerm X] connect $partition_net
 foreach clock $partition_clocks { $clock connect $partition_net }
 
+# CAPTURE DATA PATHS
+# Each lane's data passes a multiplexer and a buffer like the clock does on
+# its way to the capture flops, and one more buffer for the falling-edge
+# flop, so that data and clock delays track over corners. Both multiplexer
+# inputs take the lane, and its select is the clock multiplexer's.
+set select [[$rx_mux findITerm S] getNet]
+set matched 0
+foreach inst $capture_flops {
+  if {![string match $capture_rising_pattern [$inst getName]]} continue
+  set lane [[$inst findITerm D] getNet]
+  set falling {}
+  foreach iterm [$lane getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] ne $inst] && [[$iterm getInst] in $capture_flops]} {
+      lappend falling $iterm
+    }
+  }
+  if {[llength $falling] != 1} { error "[$lane getName] reaches [llength $falling] falling-edge capture flops" }
+  set falling [lindex $falling 0]
+  set location [centre_of [list $inst]]
+  set name [string map {/ _ [ _ ] _ $ _} [$lane getName]]
+
+  set mux [new_cell sg13g2_mux2_2 capture_match_mux_$matched $location]
+  [$mux findITerm A0] connect $lane
+  [$mux findITerm A1] connect $lane
+  [$mux findITerm S] connect $select
+  set muxed [odb::dbNet_create $block capture_match_${matched}_mux]
+  [$mux findITerm X] connect $muxed
+
+  set buffer [new_cell $capture_buffer_cell capture_match_buf_$matched $location]
+  [$buffer findITerm A] connect $muxed
+  set rising_net [odb::dbNet_create $block capture_match_${matched}_rise]
+  [$buffer findITerm X] connect $rising_net
+  [$inst findITerm D] disconnect
+  [$inst findITerm D] connect $rising_net
+
+  set extra [new_cell sg13g2_buf_2 capture_match_fall_$matched $location]
+  [$extra findITerm A] connect $rising_net
+  set falling_net [odb::dbNet_create $block capture_match_${matched}_fall]
+  [$extra findITerm X] connect $falling_net
+  $falling disconnect
+  $falling connect $falling_net
+  foreach cell [list $mux $buffer $extra] { set_dont_touch [get_cells [$cell getName]] }
+  incr matched
+}
+puts "capture lanes matched: $matched"
+
 # PADDING
 # One shared chain after the root multiplexer delays whichever side would see
 # the clock first: the band's sinks as a whole, or the partition branch,
@@ -213,6 +259,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 0.1 -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+
+# Hold buffers can add a load beyond the fanout limit.
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -52,12 +52,15 @@ set grid_layers {Metal5 TopMetal1 TopMetal2}
 # ROUTING
 set min_routing_layer Metal2
 set max_routing_layer TopMetal2
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15}
+# The four partitions' pin clusters meet in the centre corridor, which
+# needs most of the lower layers' tracks.
+set route_adjustments {Metal2 0.3 Metal3 0.25 Metal4 0.1 Metal5 0.1 TopMetal1 0.1 TopMetal2 0.1}
 set min_clock_layer Metal3
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # PLACEMENT
 set place_density 0.60
+set routability_driven 1
 set threads 8
 
 # CLOCK TREES
@@ -70,6 +73,7 @@ set cts_cluster_size 7
 set cts_cluster_diameter 60
 set cts_buffer_distance 120
 set capture_flop_patterns {u_rx_capture/rise_* u_rx_capture/fall_*}
+set capture_rising_pattern u_rx_capture/rise_*
 set capture_inverter u_rx_capture/u_rx_clk_inv
 set capture_buffer_cell sg13g2_buf_4
 set partition_buffer_cell sg13g2_buf_16

@@ -70,6 +70,10 @@ estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 0.1 -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
+
+# Hold buffers can add a load beyond the fanout limit.
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 global_connect

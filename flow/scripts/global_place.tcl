@@ -5,7 +5,9 @@ load_stage 2_pdn
 buffer_ports -inputs -outputs
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+set placement_options {}
+if {[info exists routability_driven] && $routability_driven} { lappend placement_options -routability_driven }
+global_placement -timing_driven {*}$placement_options -density $place_density -pad_left 1 -pad_right 1
 
 # SRAM OUTPUT REGISTERS
 # Each register behind an SRAM output goes under the pin that feeds it, just

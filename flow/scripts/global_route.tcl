@@ -47,7 +47,7 @@ foreach {layer adjustment} $route_adjustments {
 }
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $build/reports/5_grt.congestion.rpt
+global_route -verbose -congestion_iterations 50 -congestion_report_file $build/reports/5_grt.congestion.rpt
 
 # TIMING
 # Repair with global-route parasitics reroutes each touched net and takes
