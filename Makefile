@@ -7,20 +7,22 @@ export THREADS
 .PHONY: test lock cases check-cases unit function early signoff picture
 
 # CI
-test: check-cases unit xcheck xcheck-selftest function place-corr check-floorplan-corr check-floorplan-corr-fault early
+test: check-cases unit xcheck xcheck-selftest function place-corr check-floorplan-corr check-floorplan-corr-fault scan-shift-ci early
 
 # GENERATED CASES
 cases:
 	$(PYTHON) model/gen_cases.py --out tests/cases
 
-# The committed cases must be what the generator gives for the RTL's LANES
+# The committed cases must be what the generator gives for the RTL's LANES.
+# tests/cases/scan_edges is written by hand for the scan shift self-test.
 RTL_LANES = $(shell sed -n "s/.*parameter int LANES = \([0-9]*\).*/\1/p" rtl/acq_pkg.sv)
 
 check-cases:
 	$(PYTHON) -c "import sys; sys.path.insert(0, 'model'); import acq_model; sys.exit(acq_model.DEFAULT_LANES != $(RTL_LANES))"
 	rm -rf build/cases
 	$(PYTHON) model/gen_cases.py --out build/cases
-	diff -r tests/cases build/cases
+	diff <(ls build/cases) <(ls tests/cases | grep -vx scan_edges)
+	for case in build/cases/*; do diff -r $$case tests/cases/$$(basename $$case) || exit 1; done
 	$(PYTHON) model/test_model.py
 
 # SIGN-OFF, FUNCTION GROUP

@@ -65,7 +65,9 @@ module acq_clock_reset (
   );
 
   // RECEIVER RESET
-  assign rx_clear_n = rx_rst_n_pin & core_rst_n_pin;
+  // The pins clear the receiver's synchronizers directly, so the scan bypass
+  // sits here, at the last driver of their reset nets.
+  assign rx_clear_n = (rx_rst_n_pin & core_rst_n_pin) | scan_mode;
 
   acq_sync #(.WIDTH(1), .STAGES(2)) u_rx_rst_sync (
     .clk   (rx_clk_root),
@@ -78,7 +80,7 @@ module acq_clock_reset (
   // rx_flush comes from a scan flop, so it is masked in scan mode before it
   // reaches any reset pin. The pin resets also clear this synchronizer, which
   // keeps the flush defined from power-up while rx_fclk is stopped.
-  assign flush_clear_n = (~rx_flush | scan_mode) & rx_clear_n;
+  assign flush_clear_n = (~rx_flush & rx_clear_n) | scan_mode;
 
   acq_sync #(.WIDTH(1), .STAGES(2)) u_rx_flush_sync (
     .clk   (rx_clk_root),

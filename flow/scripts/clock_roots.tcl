@@ -53,7 +53,7 @@ proc split_clock_fanout {limit} {
       set members [lrange $keyed [expr {$group * [llength $keyed] / $groups}] \
         [expr {($group + 1) * [llength $keyed] / $groups - 1}]]
       set name [$net getName]_split_$group
-      set buffer [odb::dbInst_create $block $master $name]
+      set buffer [odb::dbInst_create $block $master ${name}_buffer]
       set x 0
       set y 0
       foreach member $members {
