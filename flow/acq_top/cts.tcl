@@ -131,7 +131,7 @@ foreach inst $capture_flops {
   set lane [[$inst findITerm D] getNet]
   set falling {}
   foreach iterm [$lane getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getInst] ne $inst] && [[$iterm getInst] in $capture_flops]} {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $inst && [$iterm getInst] in $capture_flops} {
       lappend falling $iterm
     }
   }
