@@ -30,8 +30,8 @@ lock:
 	signoff lock
 
 function:
-	signoff run signoff/acq_top.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/acq_top.function
-	signoff run signoff/acq_corr.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/acq_corr.function
+	signoff run signoff/acq_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/acq_top.function
+	signoff run signoff/acq_corr.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/acq_corr.function
 
 # CI checks the top early on the placed partition's views.
 early:

@@ -75,7 +75,7 @@
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=rxphase",
-      "+test=rxphase +seed=2",
+      "+test=bank_order",
       "+test=lanes"
     ]
   },

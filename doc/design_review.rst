@@ -169,3 +169,34 @@ Second reading of the plan
      - ``test=resets`` (``core_rst_n`` mid-traffic; result port checked
        against the valid/ready rules); later stage: timing of the reset
        paths to the ports and SRAM pins
+
+Found by the bench and the scan simulation
+------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 18
+     - Banks A and B fill and LOAD takes A. A fills again while B waits,
+       and the next LOAD copies A, the newer window, because the older bank
+       was only recorded at a window end that found the other bank not full.
+     - high
+     - At every window end the older bank becomes the other bank if that one
+       is full, else the bank that has just filled.
+     - ``test=bank_order`` (windows loaded with start counts 0, 2,048 and
+       4,096 in that order)
+   * - 19
+     - In shift mode with ``rx_rst_n`` or ``core_rst_n`` held low, the
+       receiver's reset and flush synchronizers stay cleared, since their
+       reset came from the pins with no scan bypass, and chain 0 shifts
+       zeros.
+     - high
+     - ``scan_mode`` is ORed into both synchronizers' reset nets at their
+       last driver, as for every other reset.
+     - ``make scan-shift-top`` (resets held asserted and released)

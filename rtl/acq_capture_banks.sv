@@ -152,9 +152,7 @@ module acq_capture_banks (
       end
       if (window_end) begin
         state[bank_bit] <= FULL;
-        if (state[!bank_bit] != FULL) begin
-          older_bank <= bank_bit;
-        end
+        older_bank <= state[!bank_bit] == FULL ? !bank_bit : bank_bit;
       end
       if (discard) begin
         state[fill_bank] <= FREE;

@@ -11,6 +11,7 @@ module acq_tb;
   localparam int LEAD_IN_CYCLES = 2;
   localparam int DRAIN_TAIL_CYCLES = 2;
   localparam int RESET_CYCLES = 4;
+  localparam int WAKE_RX_CYCLES = 3;
   localparam int READY_CYCLES = 8;
   localparam int PHASE_STEPS = 16;
   localparam int LOAD_PASS_CYCLES = 512;
@@ -19,6 +20,7 @@ module acq_tb;
   localparam int SETTLE_CYCLES = 400;
   localparam int MAX_ERRORS = 8;
   localparam int FIGURE_PASSES = 8;
+  localparam int IDLE_PACKETS = 16;
   localparam real WATCHDOG_NS = 20.0e6;
 
   // RECORD TYPES
@@ -49,6 +51,16 @@ module acq_tb;
   localparam int RX_RESET_PHASES = 2;
   localparam int RESULTS_BACKED_UP = 3;
 
+  // Status records queued with res_ready low, and words then let out, so
+  // that the decision, SWEEP_START, SWEEP_END or CANCEL_END meets a full
+  // result FIFO. With the port register it holds 33 words.
+  localparam int BACKED_UP[4][2] = '{'{14, 0}, '{17, 1}, '{13, 1}, '{12, 0}};
+
+  // Cycles after SWEEP_START of reset_nocodes: code lead, samples, end of the
+  // first pass, peak report and cancellation. The partition reset follows the
+  // pin by three edges.
+  localparam int SWEEP_RESET_POINTS[5][2] = '{'{0, 3}, '{20, 2000}, '{2058, 2085}, '{6190, 6212}, '{6230, 8270}};
+
   // PORTS
   logic core_clk = 1'b0;
   logic core_rst_n = 1'b0;
@@ -68,11 +80,17 @@ module acq_tb;
   logic [7:0] scan_in = 8'h00;
   logic [7:0] scan_out;
 
+  // Both reset pins are high for the first few cycles and then fall, so that
+  // every reset net behind a synchronizer falls once. A simulated register is
+  // cleared only on that edge or on its own clock edge, and without it those
+  // behind a stopped or gated clock would keep their random start.
+  bit waking = 1'b1;
+
   acq_top dut (
     .core_clk (core_clk),
-    .core_rst_n (core_rst_n),
+    .core_rst_n (core_rst_n | waking),
     .rx_fclk (rx_fclk),
-    .rx_rst_n (rx_rst_n),
+    .rx_rst_n (rx_rst_n | waking),
     .rx_data (rx_data),
     .rx_frame (rx_frame),
     .cmd_valid (cmd_valid),
@@ -275,7 +293,10 @@ module acq_tb;
   realtime reset_asserted_at = 0.0;
   bit ready_since_release = 1'b0;
 
+  bit back_to_back = 1'b0;
+
   function automatic int next_gap();
+    if (back_to_back) return 0;
     if (random_below(16) == 0) return random_between(4, 24);
     return random_below(gap_limit + 1);
   endfunction
@@ -304,8 +325,15 @@ module acq_tb;
     cmd_valid = 1'b0;
   endfunction
 
+  // words taken one per cycle while results are held back
+  int let_out = 0;
+
   function automatic bit ready_now();
     if (measuring || !core_rst_n) return 1'b1;
+    if (cycle < hold_until && let_out > 0) begin
+      let_out--;
+      return 1'b1;
+    end
     if (cycle < hold_until) return 1'b0;
     return random_below(100) < ready_percent;
   endfunction
@@ -619,10 +647,24 @@ module acq_tb;
     command_queue.push_back(status_command());
     expect_exact("power-on status", reset_status);
 
+    // The design's assertions wait for the first reset, since they would
+    // judge the random start. rx_fclk runs while the pins are high, so that
+    // the receiver's reset synchronizer is high when the pins fall.
+    $assertoff;
+    repeat (WAKE_RX_CYCLES) begin
+      #(RX_HALF_NS);
+      rx_fclk = 1'b1;
+      #(RX_HALF_NS);
+      rx_fclk = 1'b0;
+    end
+    #(RX_HALF_NS);
+    waking = 1'b0;
+
     // Registers start random, so outputs are judged only once the reset has had two edges.
     repeat (2) @(posedge core_clk);
     judge_reset = 1'b1;
     repeat (random_between(6, 12)) @(posedge core_clk);
+    $asserton;
     #((0.1 + 0.8 * random_fraction()) * period_ns);
     if (random_below(2) == 0) begin
       rx_rst_n = 1'b1;
@@ -635,6 +677,31 @@ module acq_tb;
       #(random_below(4) * period_ns);
       rx_rst_n = 1'b1;
     end
+    await_words(expect_word.size());
+    idle_command_rate();
+  endtask
+
+  // An idle engine takes each packet at once, so a one-word packet costs two
+  // cycles: one to be accepted and one with cmd_ready low while it is taken.
+  task automatic idle_command_rate();
+    logic [31:0] writes[$];
+    longint start;
+    longint cycles;
+    repeat (IDLE_PACKETS) writes.push_back({OP_REG_WRITE, 4'(random_below(16)), 8'(random_between(1, 255)),
+                                            16'(random_below(1 << 16))});
+    wait_cycles(2);
+    back_to_back = 1'b1;
+    command_gap = 0;
+    start = cycle;
+    send_words(writes);
+    cycles = cycle - start;
+    back_to_back = 1'b0;
+    if (cycles > 2 * IDLE_PACKETS + 2)
+      fail($sformatf("%0d one-word packets took %0d cycles with the engine idle", IDLE_PACKETS, cycles));
+
+    // writes to other addresses leave ENERGY_SHIFT alone
+    expect_exact("status after ignored writes", reset_status);
+    send_words('{status_command()});
     await_words(expect_word.size());
   endtask
 
@@ -649,6 +716,7 @@ module acq_tb;
     reset_asserted_at = $realtime;
     measuring = 1'b0;
     hold_until = 0;
+    let_out = 0;
     flush_commands();
     forget_pending_results();
 
@@ -716,14 +784,18 @@ module acq_tb;
     fail($sformatf("%s owes no DROP_COUNT record for %0d discarded windows", case_name, count));
   endfunction
 
-  // Result FIFO full at a decision
+  // Result FIFO full at a sweep's records
+  int backed_up_statuses = 14;
+  int backed_up_let_out = 0;
+
   task automatic back_up_results();
     logic [31:0] words[$];
     logic [31:0] masks[$];
     logic [31:0] commands[$];
+    int first = case_base;
     wait_cycles(64);
     if (received > case_base) fail($sformatf("%s gave results before its first sweep", case_name));
-    for (int i = 0; i < 14; i++) begin
+    for (int i = 0; i < backed_up_statuses; i++) begin
       commands.push_back(status_command());
       words.push_back({REC_STATUS, 15'h0, ENERGY_SHIFT_RESET, 3'b001, 1'b0, BANK_FREE, BANK_FULL});
       words.push_back(32'd2048);
@@ -735,9 +807,14 @@ module acq_tb;
     hold_until = cycle + 20000;
     send_words(commands);
 
-    // 28 words fit the 32-word result FIFO, so every status is queued before a word leaves.
     if (cycle >= hold_until)
-      fail($sformatf("%s: the result FIFO did not take 14 status records while res_ready was low", case_name));
+      fail($sformatf("%s: the result FIFO did not take %0d status records while res_ready was low", case_name,
+                     backed_up_statuses));
+
+    wait_cycles(16);
+    let_out = backed_up_let_out;
+    while (received < first + backed_up_let_out && !abort_case) @(posedge core_clk);
+    wait_cycles(16);
   endtask
 
   // RUNNING A CASE
@@ -804,6 +881,31 @@ module acq_tb;
     for (int n = 0; n < point && case_running; n++) @(posedge core_clk);
     $display("%s for %0d cycles at cycle %0d of %s", which, cycles, point, name);
     reset_core(cycles, with_receiver);
+  endtask
+
+  // Core reset a set number of cycles after a sweep's SWEEP_START has left
+  task automatic reset_in_sweep(int delay);
+    fork
+      run_case("reset_nocodes", PLAIN);
+    join_none
+    wait (case_running);
+
+    // SWEEP_START then leaves one cycle after the first pass starts.
+    ready_percent = 100;
+    while (received <= case_base && case_running) @(posedge core_clk);
+    for (int n = 0; n < delay && case_running; n++) @(posedge core_clk);
+    $display("core reset %0d cycles after SWEEP_START of reset_nocodes", delay);
+    reset_core(random_between(RESET_CYCLES, 8), 1'b0);
+  endtask
+
+  task automatic sweep_without_window();
+    logic [3:0] user = 4'(random_below(16));
+    logic [10:0] first = 11'(random_below(2048));
+    logic [10:0] count_less = 11'(random_below(2048));
+    expect_exact("no window", '{{REC_SWEEP_START, user, first, 2'b00, count_less},
+                               {REC_SWEEP_END, user, 12'd0, 10'h0, 1'b1, 1'b0}});
+    send_words('{{OP_SWEEP, user, first, 2'b00, count_less}, random_word(), random_word()});
+    await_words(expect_word.size());
   endtask
 
   // OWN SCENARIOS
@@ -1018,8 +1120,12 @@ module acq_tb;
     stall_mode = 1'b1;
     run_case("drops", PLAIN);
     stall_mode = 1'b0;
-    reset_core(RESET_CYCLES, 1'b0);
-    run_case("reset_nocodes", RESULTS_BACKED_UP);
+    foreach (BACKED_UP[i]) begin
+      reset_core(RESET_CYCLES, 1'b0);
+      backed_up_statuses = BACKED_UP[i][0];
+      backed_up_let_out = BACKED_UP[i][1];
+      run_case("reset_nocodes", RESULTS_BACKED_UP);
+    end
     reset_core(RESET_CYCLES, 1'b1);
     capture_during_load();
   endtask
@@ -1052,10 +1158,21 @@ module acq_tb;
     reset_core(6, 1'b0);
     interrupt_case("reset_nocodes", span, RESET_CYCLES, 1'b1);
     run_case("reset_nocodes", PLAIN);
+
+    // resets in the code lead, the sample stream, the energy and peak report, and the cancellation
+    foreach (SWEEP_RESET_POINTS[i]) begin
+      reset_core(RESET_CYCLES, 1'b0);
+      reset_in_sweep(random_between(SWEEP_RESET_POINTS[i][0], SWEEP_RESET_POINTS[i][1]));
+      sweep_without_window();
+      run_case("reset_nocodes", PLAIN);
+    end
   endtask
 
+  // Two rounds, each with its own rx_fclk phase and samples
   task automatic test_receiver_phases();
     power_on();
+    run_case("reset_base", RX_RESET_PHASES);
+    reset_core(random_between(RESET_CYCLES, 12), 1'(random_below(2)));
     run_case("reset_base", RX_RESET_PHASES);
   endtask
 
