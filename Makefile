@@ -43,13 +43,13 @@ early:
 include tests/xcheck/xcheck.mk
 
 # LAYOUT PICTURES FOR THE README AND RUN RECORDS
-picture: place-top
+picture: route-top
 	mkdir -p build/picture
 	for level in acq_corr acq_top; do \
-	  DB=build/flow/$$level/3_dpl.odb DEF=build/picture/$$level.def openroad -no_init -exit scripts/write_def.tcl > build/picture/$$level.log 2>&1 || exit 1; \
+	  DB=build/flow/$$level/6_final.odb DEF=build/picture/$$level.def openroad -no_init -exit scripts/write_def.tcl > build/picture/$$level.log 2>&1 || exit 1; \
 	done
-	$$PYTHON_EXE scripts/layout_picture.py build/picture/acq_corr.def runs/acq_corr_placed.png
-	$$PYTHON_EXE scripts/layout_picture.py build/picture/acq_top.def runs/acq_top_placed.png build/flow/acq_corr/views/acq_corr.lef
+	$$PYTHON_EXE scripts/layout_picture.py build/picture/acq_corr.def runs/acq_corr_routed.png
+	$$PYTHON_EXE scripts/layout_picture.py build/picture/acq_top.def runs/acq_top_routed.png build/flow/acq_corr/views/acq_corr.lef
 
 # FULL SIGN-OFF, OUTSIDE CI
 # Both levels are built to GDS, the partition is signed off before the top,

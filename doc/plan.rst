@@ -416,3 +416,52 @@ minus the clock's pin-to-capture delay must stay within 0.6 ns either way at
 both corners. The data paths are matched to the clock path in stage count
 and load, with one more stage for the falling-edge flops, and the
 difference is centred at 0 within 0.2 ns at both corners with the derate.
+
+Back end as built
+-----------------
+
+The flow after placement is a sequence of the project's own OpenROAD
+stages (``flow/flow.mk``), each saving a database: scan stitching, clock
+trees with timing repair, global routing with antenna repair, detailed
+routing with up to three further antenna rounds, fill and extraction, and
+streaming to GDS with the kit's cell and SRAM layouts. The top is built on
+the routed partition's views, a LEF and one Liberty file per corner, each
+written in a session of its own from the constraints without a driving cell.
+
+Scan chains
+~~~~~~~~~~~
+
+The partition's flops are cut into a south and a north half, each stitched
+as one chain in a serpentine of four strips that starts and ends on the
+east side. At the top, the flops of the core tree are cut west to east
+into eight segments of equal share, and each top chain is one partition
+chain followed by its segment. Chain 0 takes the westmost segment and then,
+behind a lockup latch (``sg13g2_dllrq_1``, open while the core clock is
+low), the receiver's flops: rising-edge flops, then the falling-edge
+capture flops, then one rising-edge flop last, so that ``scan_out[0]`` gets
+a whole cycle. No chain ends on a synchronizer's first stage. Each level's
+chains are listed in ``reports/scan_chains.txt`` of its build, which the
+shift simulation reads (``make scan-shift``).
+
+Clock trees
+~~~~~~~~~~~
+
+Both levels take the tree builder's H-tree with sink clusters of at most
+seven, so that the SRAM clock pin that joins a leaf afterwards keeps the
+leaf within the fanout limit of 8. Before the tree is built, each SRAM clock
+pin leaves the tree, and afterwards it joins the leaf buffer that clocks
+its own output registers. A root that the tree builder leaves with more
+than eight loads is split under copies of its driver.
+
+At the top the receiver's ten capture flops take ``rx_fclk`` from the root
+multiplexer through one buffer beside them and, for the falling-edge flops,
+the local inverter, outside the tree builder's reach. Each lane's data path
+gets a multiplexer on the clock multiplexer's select and a buffer, like the
+clock, and one more buffer for the falling-edge flop. The four partition
+clock pins hang on one buffer beside the root multiplexer at the die
+centre. The band's tree came out longer than planned (about 3.0 ns from the
+pin at the slow corner, against the partition's 1.6 ns of internal
+latency), so the shared padding chain after the root multiplexer went to
+the partition branch instead of the band: the stage measures both sides'
+mean arrival and adds buffers on the earlier side until they match within
+half a stage.

@@ -56,3 +56,37 @@ reason = "scan chains are stitched after placement"
 what = "latch"
 names = ["scan_lockup_0"]
 reason = "scan lockup latch between the core and receiver clock trees"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo.wr_gray", "u_rx_fifo.rd_gray"]
+stages = 3
+modes = ["func"]
+reason = "Gray-coded FIFO pointers, each bit into a three-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_capture.overflow_toggle"]
+stages = 3
+modes = ["func"]
+reason = "receiver overflow toggle into a three-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sequencer.capture_enable"]
+stages = 2
+modes = ["func"]
+reason = "capture enable, a level held for many receiver cycles, into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_fifo.entry"]
+modes = ["func"]
+reason = "a FIFO entry is read only after the write pointer that covers it has passed its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_capture_banks.rx_flush", "rx_rst_n", "core_rst_n"]
+modes = ["func"]
+reason = "the flush and the reset pins clear the receiver's synchronizers asynchronously, which release on rx_fclk edges"
