@@ -36,3 +36,13 @@ set reset_entries [get_pins {u_clock_reset/u_core_rst_sync/*/D u_clock_reset/u_r
   u_clock_reset/u_rx_rst_sync/*/RESET_B u_clock_reset/u_rx_flush_sync/*/RESET_B}]
 set_max_delay 16.0 -ignore_clock_latency -from $reset_ports -to $reset_entries
 set_false_path -hold -from $reset_ports -to $reset_entries
+
+# FUNCTIONAL CROSSINGS
+# Both trees carry scan_clk here, so the crossings into the synchronizers
+# become paths of one clock between trees of different depth. Shift mode
+# holds scan_en high, and a scan flop then loads SCD alone (its next state
+# is SCE ? SCD : D), so these data inputs capture nothing and their hold
+# checks are removed.
+set crossing_ends [get_pins {u_rx_fifo/u_wr_pointer_sync/*/D u_rx_fifo/u_rd_pointer_sync/*/D
+  u_capture_banks/u_overflow_sync/*/D u_rx_capture/u_capture_sync/*/D}]
+set_false_path -hold -to $crossing_ends

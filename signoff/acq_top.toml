@@ -60,10 +60,10 @@ reason = "scan lockup latch between the core and receiver clock trees"
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rx_fifo.wr_gray", "u_rx_fifo.rd_gray"]
+from = ["u_rx_fifo.wr_gray", "u_rx_fifo.rd_gray", "u_rx_fifo.wr_binary[3]", "u_rx_fifo.rd_binary[3]"]
 stages = 3
 modes = ["func"]
-reason = "Gray-coded FIFO pointers, each bit into a three-stage synchronizer"
+reason = "Gray-coded FIFO pointers, each bit into a three-stage synchronizer; synthesis merges the top Gray bit with the equal binary bit"
 
 [[crossing]]
 scheme = "synchroniser"

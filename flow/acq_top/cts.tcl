@@ -160,6 +160,7 @@ foreach inst $capture_flops {
   [$extra findITerm X] connect $falling_net
   $falling disconnect
   $falling connect $falling_net
+  global_connect
   foreach cell [list $mux $buffer $extra] { set_dont_touch [get_cells [$cell getName]] }
   incr matched
 }
@@ -257,12 +258,16 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -setup_margin 0.1 -skip_last_gasp
+# Routing in the crowded corridor adds far more load than the estimate, so
+# the margins are wide. Hold buffers land on the inputs of long arithmetic
+# paths too, so setup is repaired again after them, keeping the buffers.
+repair_design -slew_margin 40 -cap_margin 40
+repair_timing -setup -setup_margin 0.3 -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin 0.3 -skip_buffer_removal
 
 # Hold buffers can add a load beyond the fanout limit.
-repair_design -slew_margin 20 -cap_margin 10
+repair_design -slew_margin 40 -cap_margin 40
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -4,17 +4,11 @@ source flow/scripts/clock_roots.tcl
 load_stage 3_dpl
 set block [ord::get_db_block]
 
-# SYNCHRONIZER FIRST STAGES
-# A flop inside a synchronizer whose data does not come from another stage
-# of the same synchronizer is a first stage, and no chain may end on one.
-proc first_stage {inst} {
-  set name [$inst getName]
-  if {![regexp {^(.*_sync)/} $name -> prefix]} { return 0 }
-  set net [[$inst findITerm D] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match $prefix/* [[$iterm getInst] getName]]} { return 0 }
-  }
-  return 1
+# SYNCHRONIZER STAGES
+# A chain's end feeds scan_out as well, and a synchronizer stage may feed
+# nothing but its next stage, so no chain ends on a synchronizer's flop.
+proc synchronizer_flop {inst} {
+  return [regexp {_sync/} [$inst getName]]
 }
 
 set core_flops {}
@@ -41,7 +35,7 @@ puts "top flops: [llength $core_flops] core, [llength $rx_rising] rx rising, [ll
 # that scan_out gets a whole cycle.
 set rising_order [serpentine $rx_rising 2]
 set final_index [expr {[llength $rising_order] - 1}]
-while {[first_stage [lindex $rising_order $final_index]]} { incr final_index -1 }
+while {[synchronizer_flop [lindex $rising_order $final_index]]} { incr final_index -1 }
 set final_flop [lindex $rising_order $final_index]
 set receiver [concat [lreplace $rising_order $final_index $final_index] [serpentine $rx_falling 2] [list $final_flop]]
 set top_count [expr {[llength $core_flops] + [llength $receiver]}]
@@ -69,10 +63,10 @@ foreach {chain slot} $chain_slots {
   set elements [list [list [$inst findITerm scan_in\[$index\]] [$inst findITerm scan_out\[$index\]]]]
   set segment [lindex $segments $slot]
 
-  # No end on a synchronizer's first stage
-  if {[first_stage [lindex $segment end]]} {
-    set segment [concat [lrange $segment 0 end-2] [lindex $segment end] [lindex $segment end-1]]
-  }
+  # No end on a synchronizer's flop
+  set last [expr {[llength $segment] - 1}]
+  while {[synchronizer_flop [lindex $segment $last]]} { incr last -1 }
+  set segment [concat [lreplace $segment $last $last] [list [lindex $segment $last]]]
   lappend elements {*}$segment
 
   # Lockup latch, open while the core tree's clock is low
@@ -90,7 +84,7 @@ foreach {chain slot} $chain_slots {
     [$latch findITerm RESET_B] connect $high
     lappend elements [list [$latch findITerm D] [$latch findITerm Q]]
     lappend elements {*}$receiver
-    if {[first_stage [lindex $elements end]]} { error "chain $chain ends on a first stage" }
+    if {[synchronizer_flop [lindex $elements end]]} { error "chain $chain ends on a synchronizer" }
   }
 
   stitch_chain $block $chain scan_in\[$chain\] scan_out\[$chain\] $elements
