@@ -126,13 +126,25 @@ place_row $south_pins south $start $step $vertical_pin_layers
 
 # CLOCK ROOTS
 # The core clock's multiplexer stands at the die centre between the four
-# partition clock pins, the receiver's beside its clock pin.
+# partition clock pins, the receiver's beside its clock pin, each in the
+# orientation of its row so that its rails meet the row's.
 set rx_pin_box [[$block findBTerm rx_fclk] getBBox]
 foreach {name x y} [list \
     $core_clock_root_instance $centre [expr {($band_bottom + $band_top) / 2.0}] \
     $rx_clock_root_instance [expr {$core_left + $macro_halo}] [ord::dbu_to_microns [$rx_pin_box yMin]]] {
   set inst [$block findInst $name]
-  $inst setLocation [ord::microns_to_dbu [snap $x]] [ord::microns_to_dbu [expr {round($y / 3.78) * 3.78}]]
+  set x [ord::microns_to_dbu [snap $x]]
+  set y [ord::microns_to_dbu [expr {round($y / 3.78) * 3.78}]]
+  set found 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $y && [$box xMin] <= $x && $x < [$box xMax]} {
+      $inst setOrient [$row getOrient]
+      set found 1
+    }
+  }
+  if {!$found} { error "$name stands on no row" }
+  $inst setLocation $x $y
   $inst setPlacementStatus FIRM
 }
 
