@@ -465,3 +465,9 @@ latency), so the shared padding chain after the root multiplexer went to
 the partition branch instead of the band: the stage measures both sides'
 mean arrival and adds buffers on the earlier side until they match within
 half a stage.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 46ff8fb. From there on, an RTL change needs a
+reason from a report, a review or a failing test, named in its commit.

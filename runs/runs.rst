@@ -5,8 +5,8 @@ One row per run that decided something. Slack is at the slow corner
 (1.08 V, 125 C) with the 5% derate and the specification's uncertainty,
 with scan flops and clock gates in and ideal clocks. Hold is before the
 clock tree, so the misses there are at the SRAM inputs and are left for
-hold repair after the tree. No run has reached global routing yet, so
-overflow and DRC are not measured. Area is the core area of the level.
+hold repair after the tree. Routed rows give sign-off's figures, with
+propagated clocks. Area is the core area of the level.
 
 .. list-table::
    :header-rows: 1
@@ -52,5 +52,27 @@ overflow and DRC are not measured. Area is the core area of the level.
      - not run
      - die 3,425.28 x 1,712.34
 
+   * - `route`_
+     - 331ca89
+     - ``acq_corr``
+     - routed, sign-off
+     - +0.785
+     - 0
+     - -- / +0.013
+     - 0
+     - clean
+     - 1,066,867
+   * - `route`_
+     - 56b719c
+     - ``acq_top``
+     - routed, sign-off
+     - -3.588
+     - -262.8
+     - -0.829 (shift) / --
+     - 0
+     - 37 NWell and implant faults at the receiver clock multiplexer
+     - 5,753,500
+
 .. _lanes: lanes.rst
+.. _route: route.rst
 .. _placement: placement.rst
