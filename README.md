@@ -15,15 +15,15 @@ macros, and four copies of the hardened correlator partition `acq_corr`
 
 The design is **not signed off**. Both levels have been taken to GDS and
 through a whole `signoff run`. `acq_corr` ends SIGNOFF OPEN: every check
-passes but the mutant bars, which stand in signoff/pending. `acq_top` ends
-SIGNOFF FAIL on its first whole run; the misses are listed below and in
-signoff/pending.
+passes but the mutant bars, which stand in signoff/pending. `acq_top` ended
+SIGNOFF FAIL on its first whole run; the misses that remain are listed below
+and in signoff/pending.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV | 8.333 ns | `acq_corr` setup +0.785 ns, hold +0.013 ns (sign-off); `acq_top` setup -3.588 ns on the cancellation NCO (`u_cancel/theta_a`), 529 endpoints | runs/signoff_acq_corr.txt, runs/signoff_acq_top_first.txt |
+| core clock, slow corner, 5% OCV | 8.333 ns | `acq_corr` setup +0.785 ns, hold +0.013 ns (sign-off); `acq_top` setup -1.272 ns on the cancellation NCO (`u_cancel/theta_a`), 274 endpoints, hold +0.002 ns | runs/signoff_acq_corr.txt, runs/signoff_acq_top_second.txt |
 | search pass | at most 2,080 cycles | 2,066.7 cycles (`FIGURE search_pass_cycles`) | bench `test=workload` |
 | cancellation pass | at most 2,080 cycles | 2,056 cycles (`FIGURE cancel_pass_cycles`) | bench `test=workload` |
 | decision path | at most 18 cycles | 12 cycles; an assertion holds 18 in every bench run | bench, every run |
@@ -59,23 +59,27 @@ registers' leaves, the receiver's capture branch and the partition padding,
 routing, antenna repair, fill and streaming. The partition is clean in
 every layout, timing and logic check of the sign-off.
 
-Open at the top, from its first whole run (runs/signoff_acq_top_first.txt):
+Open at the top. Its first whole run (runs/signoff_acq_top_first.txt)
+ended SIGNOFF FAIL. The flow was mended since (multiplexer orientation,
+chain ends, capture cells' supplies, repair margins, shift-mode hold
+exceptions, the merged Gray bit), and the rebuilt layout was run through
+the checks that had failed, except DRC (runs/signoff_acq_top_second.txt).
+Crossings and routing pass there; what stays open, each with a row in
+signoff/pending:
 
-- setup at the slow corner (-3.588 ns): the cancellation unit's NCO
-  accumulator doubles its delay between placement and the clock tree, when
-  hold buffers and the tree's cells crowd the centre corridor;
-- DRC and a supply short beside the receiver clock multiplexer, which the
-  flow placed without its row's orientation (fixed in the flow since);
-- crossings: the Gray pointer's top bit, merged with the binary bit, was not
-  listed, and a synchronizer's middle stage ended chain 0 (both fixed since);
-- the supply grid: rail segments at the west end of the band and supply pins
-  of the capture matching cells are cut off, so grid, ir and lvs fail;
-- clock pin slew at the typical corner on 12 pins of the capture banks'
-  gated clock, and capacitance on the broadcast registers;
-- hold in mode `shift` on the synchronizers' data inputs (an exception
-  with its reason has been added since);
+- setup at the slow corner, -1.272 ns on 274 endpoints: the cancellation
+  unit's NCO accumulator, a 16-bit ripple of small cells whose delay nearly
+  doubles from placement to the tree stage as hold buffers crowd the centre
+  corridor;
+- the VSS grid is in pieces (fill cells at the band's west end, and the
+  north partitions' VSS pins), so grid, ir and lvs fail on VSS;
+- clock pin slew at the typical corner (235 ps) on 12 pins of the capture
+  banks' gated clock, and capacitance up to 329.5 fF on three command
+  decoder registers;
+- DRC, last run on the first layout, where the receiver clock multiplexer
+  stood against its row's orientation;
 - the core clock's skew (0.828 ns) and the per-lane capture budget at the
-  slow corner, from the own reports;
+  slow corner, from the own reports on the first run;
 - the mutant bars of both levels and the top's `levels` check, which waits
   for the partition's PASS.
 
