@@ -11,6 +11,8 @@ residual banks, sequencer, cancellation unit and command decoder, six SRAM
 macros, and four copies of the hardened correlator partition `acq_corr`
 (nine code-phase lanes, a code memory and an energy memory each).
 
+![acq_top after routing, with the four partitions and six SRAMs](runs/acq_top_routed.png)
+
 ![acq_corr after routing and fill](runs/acq_corr_routed.png)
 
 The design is **not signed off**. Both levels have been taken to GDS and
