@@ -56,6 +56,9 @@ set max_routing_layer TopMetal2
 # needs most of the lower layers' tracks.
 set route_adjustments {Metal2 0.3 Metal3 0.25 Metal4 0.1 Metal5 0.1 TopMetal1 0.1 TopMetal2 0.1}
 set min_clock_layer Metal3
+# Long nets across the band took three rounds of repair after detailed
+# routing when global routing repaired at a margin of 30.
+set antenna_margin 50
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # PLACEMENT

@@ -56,7 +56,8 @@ global_route -verbose -congestion_iterations 50 -congestion_report_file $build/r
 estimate_parasitics -global_routing
 
 # ANTENNAS
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+if {![info exists antenna_margin]} { set antenna_margin 30 }
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $antenna_margin
 check_placement
 global_connect
 estimate_parasitics -global_routing
