@@ -9,6 +9,9 @@ read_liberty $platform/lib/sg13g2_stdcell_[dict get $corner_names $corner].lib
 foreach macro $macros {
   read_liberty $sram_dir/lib/${macro}_[dict get $sram_corners $corner].lib
 }
+if {[info exists blocks]} {
+  foreach block $blocks { read_liberty $block_dir/${block}_$corner.lib }
+}
 read_db $build/$::env(VIEW_STAGE).odb
 
 # CONSTRAINTS
@@ -18,11 +21,11 @@ set ::writing_timing_view 1
 if {$::env(VIEW_STAGE) eq "6_final"} {
   set ::clock_tree_built 1
   read_sdc constraints/${level}_func.sdc
-  set_parasitics
-  read_spef $build/6_final.spef
+  set_parasitics $corner
+  read_spef [expr {$corner eq "typ" ? "$build/6_final.spef" : "$build/6_final_$corner.spef"}]
 } else {
   read_sdc constraints/${level}_func.sdc
-  set_parasitics
+  set_parasitics $corner
   estimate_parasitics -placement
 }
 

@@ -52,10 +52,92 @@ proc read_constraints {} {
   unset_case_analysis [get_ports $scan_enable]
 }
 
-proc set_parasitics {} {
-  global platform min_routing_layer max_routing_layer
+# Sign-off reads the slow corner with every capacitance 12% above the
+# extraction and the fast corner 12% below it, and gives each cut the
+# resistance of the technology LEF, ten times what the platform's setRC.tcl
+# sets. The flow's estimates and its own SPEF files follow both, so that
+# repair aims at what sign-off reads.
+set capacitance_scale {slow 1.12 fast 0.88}
+
+proc lef_cut_resistances {} {
+  global tech_lef
+  set file [open $tech_lef]
+  set lines [split [read $file] \n]
+  close $file
+  set cuts [dict create]
+  set layer ""
+  set cut 0
+  foreach line $lines {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      dict set cuts $layer $ohms
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+      set layer ""
+      set cut 0
+    }
+  }
+  if {![dict exists $cuts Via1]} { error "no cut resistances in $tech_lef" }
+  return $cuts
+}
+
+# A session with one corner loaded names it, and its values are set for
+# the session's only corner.
+proc set_parasitics {{session_corner ""}} {
+  global platform min_routing_layer max_routing_layer capacitance_scale
   source $platform/setRC.tcl
+  if {$session_corner eq ""} {
+    set scales $capacitance_scale
+  } elseif {[dict exists $capacitance_scale $session_corner]} {
+    set scales [dict create $session_corner [dict get $capacitance_scale $session_corner]]
+  } else {
+    set scales {}
+  }
+  if {[dict size $scales]} {
+    set file [open $platform/setRC.tcl]
+    set lines [split [read $file] \n]
+    close $file
+    foreach line $lines {
+      set line [string trim $line]
+      if {![regexp {^(set_layer_rc|set_wire_rc) (.*)$} $line -> command arguments]} continue
+      if {"-via" in $arguments} continue
+      dict for {corner scale} $scales {
+        set scaled {}
+        set next 0
+        foreach word $arguments {
+          if {$next} { set word [expr {$word * $scale}] }
+          set next [expr {$word eq "-capacitance"}]
+          lappend scaled $word
+        }
+        if {$session_corner eq ""} { lappend scaled -corner $corner }
+        $command {*}$scaled
+      }
+    }
+  }
+  dict for {layer ohms} [lef_cut_resistances] {
+    if {$layer eq "Cont"} continue
+    set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
   set_routing_layers -signal $min_routing_layer-$max_routing_layer
+}
+
+# SPEF files for the slow and fast corners, made from the nominal one by its
+# capacitance unit, as sign-off makes its own.
+proc write_corner_spefs {nominal} {
+  global capacitance_scale
+  set file [open $nominal]
+  set text [read $file]
+  close $file
+  dict for {corner scale} $capacitance_scale {
+    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} { error "$nominal has no *C_UNIT 1 PF line" }
+    set file [open [file rootname $nominal]_$corner.spef w]
+    puts -nonewline $file $scaled
+    close $file
+  }
 }
 
 proc load_stage {name} {

@@ -2,7 +2,7 @@ source flow/scripts/common.tcl
 source flow/scripts/reports.tcl
 # Port budgets count from the built tree's mean arrival.
 set ::clock_tree_built 1
-load_stage 5_drt
+load_stage 5_eco
 
 # FILL
 # Fill cells alone, since decap cells break Metal1 spacing beside some cells.
@@ -20,7 +20,10 @@ write_verilog $build/6_final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
-read_spef $build/6_final.spef
+write_corner_spefs $build/6_final.spef
+foreach corner [dict keys $capacitance_scale] {
+  read_spef -corner $corner $build/6_final_$corner.spef
+}
 
 # REPORTS
 write_reports 6_final
