@@ -41,6 +41,14 @@ set scan_clock_mixing no_mix
 set grid_layers {Metal5 TopMetal1}
 set grid_pin_layer TopMetal1
 
+# ROUTED ECO
+# Repair on the extracted routed design, with small margins since its
+# parasitics are sign-off's.
+set eco_slew_margin 10
+set eco_cap_margin 10
+set eco_setup_margin 0.05
+set eco_hold_margin 0.02
+
 # ROUTING
 set min_routing_layer Metal2
 set max_routing_layer Metal5
@@ -56,7 +64,11 @@ set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 7
 set cts_cluster_diameter 60
 set cts_buffer_distance 120
-set hold_margin 0.1
+set clock_net_span 400
+set clock_balance_cell sg13g2_buf_2
+set clock_balance_threshold 0.12
+set clock_balance_rounds 5
+set hold_margin 0.05
 
 # ROUTING
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

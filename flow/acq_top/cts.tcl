@@ -123,7 +123,11 @@ foreach clock $partition_clocks { $clock connect $partition_net }
 # Each lane's data passes a multiplexer and a buffer like the clock does on
 # its way to the capture flops, and one more buffer for the falling-edge
 # flop, so that data and clock delays track over corners. Both multiplexer
-# inputs take the lane, and its select is the clock multiplexer's.
+# inputs take the lane, and its select is the clock multiplexer's. The
+# clock multiplexer also drives the receiver's tree, so it is slower than
+# the lanes' lightly loaded ones. A delay cell after each lane's multiplexer
+# stands for that load. Being logic, its delay scales over the corners as
+# the clock path's does.
 set select [[$rx_mux findITerm S] getNet]
 set matched 0
 foreach inst $capture_flops {
@@ -147,8 +151,13 @@ foreach inst $capture_flops {
   set muxed [odb::dbNet_create $block capture_match_${matched}_mux]
   [$mux findITerm X] connect $muxed
 
+  set delay [new_cell $capture_delay_cell capture_match_delay_$matched $location]
+  [$delay findITerm A] connect $muxed
+  set delayed [odb::dbNet_create $block capture_match_${matched}_delay]
+  [$delay findITerm X] connect $delayed
+
   set buffer [new_cell $capture_buffer_cell capture_match_buf_$matched $location]
-  [$buffer findITerm A] connect $muxed
+  [$buffer findITerm A] connect $delayed
   set rising_net [odb::dbNet_create $block capture_match_${matched}_rise]
   [$buffer findITerm X] connect $rising_net
   [$inst findITerm D] disconnect
@@ -161,10 +170,31 @@ foreach inst $capture_flops {
   $falling disconnect
   $falling connect $falling_net
   global_connect
-  foreach cell [list $mux $buffer $extra] { set_dont_touch [get_cells [$cell getName]] }
+  foreach cell [list $mux $delay $buffer $extra] { set_dont_touch [get_cells [$cell getName]] }
   incr matched
 }
 puts "capture lanes matched: $matched"
+
+# CELLS BEYOND THE CORE
+# The tree builder can leave a buffer beyond the core's edge until
+# legalization. Such cells are moved inside first, since the steps below
+# put new buffers beside them.
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$box getDX])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$box getDY])}]
+  if {$x != [$box xMin] || $y != [$box yMin]} { $inst setLocation $x $y }
+}
+
+# GATES, WIDE NETS AND FANOUT
+# Leaves are not padded here as in the partition: the band's tree spreads
+# over 0.5 ns, and padding it took over 3,000 buffers in a trial.
+set_propagated_clock [all_clocks]
+puts "clock gates moved up: [hoist_clock_gates *$core_clock_root_instance $clock_gate_threshold 8]"
+puts "clock nets split for width: [split_wide_clock_nets $clock_net_span]"
+puts "clock nets split for fanout: [split_clock_fanout 8]"
 
 # PADDING
 # One shared chain after the root multiplexer delays whichever side would see

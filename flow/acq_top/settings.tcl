@@ -49,6 +49,14 @@ set chain_slots {0 0 1 1 4 2 5 3 2 4 3 5 6 6 7 7}
 # GRID
 set grid_layers {Metal5 TopMetal1 TopMetal2}
 
+# ROUTED ECO
+# Repair on the extracted routed design, with small margins since its
+# parasitics are sign-off's.
+set eco_slew_margin 10
+set eco_cap_margin 10
+set eco_setup_margin 0.05
+set eco_hold_margin 0.02
+
 # ROUTING
 set min_routing_layer Metal2
 set max_routing_layer TopMetal2
@@ -75,14 +83,17 @@ set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 7
 set cts_cluster_diameter 60
 set cts_buffer_distance 120
+set clock_net_span 150
+set clock_gate_threshold 0.12
 set capture_flop_patterns {u_rx_capture/rise_* u_rx_capture/fall_*}
 set capture_rising_pattern u_rx_capture/rise_*
 set capture_inverter u_rx_capture/u_rx_clk_inv
 set capture_buffer_cell sg13g2_buf_4
+set capture_delay_cell sg13g2_dlygate4sd3_1
 set partition_buffer_cell sg13g2_buf_16
 set band_padding_cell sg13g2_dlygate4sd3_1
 set band_padding_step 0.6
 set partition_padding_cell sg13g2_buf_8
 set partition_padding_step 0.08
 set padding_limit 40
-set hold_margin 0.1
+set hold_margin 0.05

@@ -76,3 +76,258 @@ proc split_clock_fanout {limit} {
   }
   return $count
 }
+
+
+# LEAF BALANCING
+# The tree builder balances a clock gate's input against plain registers,
+# without the gate and the tree below it, so gated registers come late and
+# plain ones early. A leaf whose registers all end earlier than the latest
+# register by more than the threshold gets a buffer ahead of its driver,
+# round by round. Only leaves that drive registers alone are padded.
+proc dummy_clock_load {iterm} {
+  set inst [$iterm getInst]
+  if {![string match sg13g2_inv* [[$inst getMaster] getName]]} { return 0 }
+  return [expr {[[$inst findITerm Y] getNet] eq "NULL"}]
+}
+
+proc balance_clock_leaves {root_pattern cell threshold rounds} {
+  set block [ord::get_db_block]
+  set inserted 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    set sinks {}
+    set leaves [dict create]
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        set pin [$inst findITerm A_CLK]
+        if {$pin eq "NULL"} continue
+        set name A_CLK
+      } elseif {[$inst findITerm SCD] ne "NULL"} {
+        set pin [$inst findITerm CLK]
+        set name CLK
+        if {![string match $root_pattern [lindex [clock_root $inst] 0]]} continue
+      } else {
+        continue
+      }
+      if {[$pin getNet] eq "NULL"} continue
+      set arrival [get_property [get_pins [$inst getName]/$name] arrival_max_rise]
+      lappend sinks $pin
+      dict lappend leaves [$pin getNet] [list $pin $arrival]
+    }
+    set latest_sink [tcl::mathfunc::max {*}[lmap leaf [dict values $leaves] {
+      tcl::mathfunc::max {*}[lmap entry $leaf { lindex $entry 1 }] }]]
+    if {$round == 0} { set target $latest_sink }
+
+    set padded 0
+    dict for {net entries} $leaves {
+      set driver NULL
+      set pure 1
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        } elseif {$iterm ni $sinks && ![dummy_clock_load $iterm]} {
+          set pure 0
+        }
+      }
+      if {$driver eq "NULL"} continue
+      set driver_inst [$driver getInst]
+      if {[string match sg13g2_mux2* [[$driver_inst getMaster] getName]]} continue
+      set latest [tcl::mathfunc::max {*}[lmap entry $entries { lindex $entry 1 }]]
+      if {$target - $latest <= $threshold} continue
+
+      # A leaf is delayed whole. Where the net also feeds further buffers,
+      # only its early registers move behind the new buffer.
+      if {$pure} {
+        set input [$driver_inst findITerm A]
+        if {$input eq "NULL"} { set input [$driver_inst findITerm CLK] }
+        set loads [get_pins [$driver_inst getName]/[[$input getMTerm] getName]]
+        set moved [list $input]
+        set box [$driver_inst getBBox]
+      } else {
+        set loads {}
+        set moved {}
+        foreach entry $entries {
+          if {$target - [lindex $entry 1] > $threshold} {
+            set pin [lindex $entry 0]
+            lappend loads [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+            lappend moved $pin
+          }
+        }
+        set box [[[lindex [lindex $entries 0] 0] getInst] getBBox]
+      }
+      insert_buffer -buffer_cell $cell -load_pins $loads \
+        -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+        -buffer_name clock_balance_$inserted -net_name clock_balance_net_$inserted
+      [[lindex $moved 0] getNet] setSigType CLOCK
+      incr inserted
+      incr padded
+    }
+    puts [format "leaf balancing round %d: latest sink %.3f ns, %d leaves padded" $round $latest_sink $padded]
+    if {!$padded} break
+  }
+  return $inserted
+}
+
+
+# WIDE CLOCK NETS
+# A gated tree whose registers lie in two places can end in a branch that
+# reaches both, a millimetre of wire on one driver. The loads of such a net
+# are grouped by squares of the given size. The driver keeps the first group
+# and a copy of it beside each other group takes the same input, so that no
+# sink gets a further stage. Only buffers are copied.
+proc split_wide_clock_nets {limit} {
+  set block [ord::get_db_block]
+  set size [ord::microns_to_dbu $limit]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver NULL
+    set loads {}
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend loads $iterm
+        if {[[$iterm getInst] findITerm SCD] ne "NULL"} { incr registers }
+      }
+    }
+    if {$driver eq "NULL" || !$registers} continue
+    set master [[$driver getInst] getMaster]
+    if {![string match sg13g2_buf* [$master getName]]} continue
+    set xs {}
+    set ys {}
+    foreach load $loads {
+      set box [[$load getInst] getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span <= $size} continue
+
+    set groups [dict create]
+    foreach load $loads x $xs y $ys {
+      dict lappend groups "[expr {$x / $size}] [expr {$y / $size}]" [list $load $x $y]
+    }
+    if {[dict size $groups] < 2} continue
+    set input [[[$driver getInst] findITerm A] getNet]
+    set part 0
+    dict for {key members} $groups {
+      if {$part == 0} {
+        incr part
+        continue
+      }
+      set x 0
+      set y 0
+      foreach member $members {
+        incr x [lindex $member 1]
+        incr y [lindex $member 2]
+      }
+      set name [$net getName]_part_$part
+      set buffer [odb::dbInst_create $block $master ${name}_buffer]
+      $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+      $buffer setPlacementStatus PLACED
+      set branch [odb::dbNet_create $block $name]
+      $branch setSigType CLOCK
+      [$buffer findITerm X] connect $branch
+      [$buffer findITerm A] connect $input
+      foreach member $members {
+        set load [lindex $member 0]
+        $load disconnect
+        $load connect $branch
+      }
+      incr part
+    }
+    puts [format "clock net %s spans %.0f um: %d parts" [$net getName] [ord::dbu_to_microns $span] $part]
+    incr count
+  }
+  return $count
+}
+
+
+# CLOCK GATE HOISTING
+# The tree builder gives a clock gate's input the arrival of a register, so
+# the gate's own delay and the tree below it make its registers late. Each
+# gate whose registers come later on average than the ungated ones moves up
+# the tree to the buffer whose output comes that much earlier, as long as
+# that net stays within the fanout limit.
+proc downstream_registers {net} {
+  set registers {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[$inst findITerm SCD] ne "NULL"} {
+        lappend registers [$inst getName]
+      } elseif {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} { lappend nets $output }
+      }
+    }
+  }
+  return $registers
+}
+
+proc mean_register_arrival {registers} {
+  set total 0.0
+  foreach name $registers { set total [expr {$total + [get_property [get_pins $name/CLK] arrival_max_rise]}] }
+  return [expr {$total / [llength $registers]}]
+}
+
+proc hoist_clock_gates {root_pattern threshold limit} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set gates {}
+  set gated {}
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
+    if {![string match $root_pattern [lindex [clock_root $inst] 0]]} continue
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output eq "NULL"} continue
+    set registers [downstream_registers $output]
+    if {![llength $registers]} continue
+    lappend gates [list $inst $registers]
+    lappend gated {*}$registers
+  }
+  set gated [lsort -unique $gated]
+  set plain {}
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] eq "NULL" || [lsearch -sorted -exact $gated [$inst getName]] >= 0} continue
+    if {[string match $root_pattern [lindex [clock_root $inst] 0]]} { lappend plain [$inst getName] }
+  }
+  set plain_mean [mean_register_arrival $plain]
+  set moved 0
+  foreach entry $gates {
+    lassign $entry gate registers
+    set excess [expr {[mean_register_arrival $registers] - $plain_mean}]
+    if {$excess < $threshold} continue
+    set clock [$gate findITerm CLK]
+    set wanted [expr {[get_property [get_pins [$gate getName]/CLK] arrival_max_rise] - $excess}]
+    set best NULL
+    set net [$clock getNet]
+    while {1} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set cell [$driver getInst]
+      if {![string match sg13g2_buf* [[$cell getMaster] getName]]} break
+      set net [[$cell findITerm A] getNet]
+      if {$net eq "NULL"} break
+      set parent [$net getFirstOutput]
+      if {$parent eq "NULL"} break
+      set arrival [get_property [get_pins [[$parent getInst] getName]/[[$parent getMTerm] getName]] arrival_max_rise]
+      if {$arrival < $wanted - $threshold} break
+      set loads [llength [lsearch -all -inline -not [lmap iterm [$net getITerms] { $iterm isInputSignal }] 0]]
+      if {$loads < $limit} { set best $net }
+    }
+    if {$best eq "NULL"} continue
+    $clock disconnect
+    $clock connect $best
+    incr moved
+    puts [format "clock gate %s moved up to %s, its registers %.3f ns late" [$gate getName] [$best getName] $excess]
+  }
+  return $moved
+}

@@ -53,7 +53,13 @@ foreach entry $sram_clocks {
 }
 close $sram_report
 
+# GATES, WIDE NETS, FANOUT AND LEAF BALANCING
+set_propagated_clock [all_clocks]
+puts "clock gates moved up: [hoist_clock_gates * $clock_balance_threshold 8]"
+puts "clock nets split for width: [split_wide_clock_nets $clock_net_span]"
 puts "clock nets split for fanout: [split_clock_fanout 8]"
+set_propagated_clock [all_clocks]
+puts "clock balancing buffers: [balance_clock_leaves * $clock_balance_cell $clock_balance_threshold $clock_balance_rounds]"
 
 # LEGALIZATION
 set_placement_padding -global -left 1 -right 1
