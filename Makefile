@@ -50,6 +50,9 @@ picture: route-top
 	done
 	$$PYTHON_EXE scripts/layout_picture.py build/picture/acq_corr.def runs/acq_corr_routed.png
 	$$PYTHON_EXE scripts/layout_picture.py build/picture/acq_top.def runs/acq_top_routed.png build/flow/acq_corr/views/acq_corr.lef
+	DB=build/flow/acq_top/3_dpl.odb BOXES=build/picture/acq_top_units.txt openroad -no_init -exit scripts/unit_boxes.tcl \
+	  > build/picture/acq_top_units.log 2>&1
+	$$PYTHON_EXE scripts/unit_picture.py build/picture/acq_top_units.txt runs/acq_top_units.png
 
 # FULL SIGN-OFF, OUTSIDE CI
 # Both levels are built to GDS, the partition is signed off before the top,

@@ -16,7 +16,7 @@ TOP_RTL := $(sort $(wildcard rtl/*.sv))
 STAGE_COMMON := flow/scripts/common.tcl flow/scripts/tracks.tcl flow/scripts/reports.tcl
 
 .PHONY: synth-corr place-corr route-corr gds-corr abstract-corr check-floorplan-corr check-floorplan-corr-fault
-.PHONY: synth-top place-top route-top gds-top lanes-corr
+.PHONY: synth-top place-top route-top gds-top lanes-corr views
 .PHONY: FORCE
 FORCE:
 
@@ -102,7 +102,8 @@ $(eval $(call STAGE,acq_corr,4_stitch,flow/acq_corr/stitch.tcl,$(CORR_BUILD)/3_d
 $(eval $(call STAGE,acq_corr,4_cts,flow/scripts/cts.tcl,$(CORR_BUILD)/4_stitch.odb,flow/scripts/clock_roots.tcl))
 $(eval $(call STAGE,acq_corr,5_grt,flow/scripts/global_route.tcl,$(CORR_BUILD)/4_cts.odb))
 $(eval $(call STAGE,acq_corr,5_drt,flow/scripts/detail_route.tcl,$(CORR_BUILD)/5_grt.odb))
-$(eval $(call STAGE,acq_corr,6_final,flow/scripts/final.tcl,$(CORR_BUILD)/5_drt.odb))
+$(eval $(call STAGE,acq_corr,5_eco,flow/scripts/eco.tcl,$(CORR_BUILD)/5_drt.odb,flow/scripts/extract.tcl))
+$(eval $(call STAGE,acq_corr,6_final,flow/scripts/final.tcl,$(CORR_BUILD)/5_eco.odb))
 $(eval $(call GDS,acq_corr,$(SRAM_GDS)))
 
 CORR_VIEW_FILES := $(CORR_VIEWS)/acq_corr.lef $(foreach corner,slow typ fast,$(CORR_VIEWS)/acq_corr_$(corner).lib \
@@ -118,7 +119,8 @@ $(eval $(call STAGE,acq_top,4_stitch,flow/acq_top/stitch.tcl,$(TOP_BUILD)/3_dpl.
 $(eval $(call STAGE,acq_top,4_cts,flow/acq_top/cts.tcl,$(TOP_BUILD)/4_stitch.odb,flow/scripts/clock_roots.tcl))
 $(eval $(call STAGE,acq_top,5_grt,flow/scripts/global_route.tcl,$(TOP_BUILD)/4_cts.odb))
 $(eval $(call STAGE,acq_top,5_drt,flow/scripts/detail_route.tcl,$(TOP_BUILD)/5_grt.odb))
-$(eval $(call STAGE,acq_top,6_final,flow/scripts/final.tcl,$(TOP_BUILD)/5_drt.odb))
+$(eval $(call STAGE,acq_top,5_eco,flow/scripts/eco.tcl,$(TOP_BUILD)/5_drt.odb,flow/scripts/extract.tcl))
+$(eval $(call STAGE,acq_top,6_final,flow/scripts/final.tcl,$(TOP_BUILD)/5_eco.odb))
 $(eval $(call GDS,acq_top,$(SRAM_GDS) $(CORR_BUILD)/6_final.gds,$(CORR_VIEWS)/acq_corr.lef))
 
 # PARTITION VIEWS
@@ -137,6 +139,42 @@ $(CORR_VIEWS)/views.hash: $(CORR_BUILD)/$(VIEW_STAGE).odb FORCE
 	@mkdir -p $(CORR_VIEWS)
 	@flow/scripts/hash_inputs.sh $@ flow/scripts/abstract.tcl $(CORR_BUILD)/$(VIEW_STAGE).odb \
 	  constraints/acq_corr_func.sdc $(STAGE_COMMON) flow/acq_corr/settings.tcl VIEW_STAGE=$(VIEW_STAGE)
+
+# TOP VIEWS
+TOP_VIEWS := $(TOP_BUILD)/views
+TOP_VIEW_FILES := $(TOP_VIEWS)/acq_top.lef $(foreach corner,slow typ fast,$(TOP_VIEWS)/acq_top_$(corner).lib)
+
+$(TOP_VIEW_FILES): $(TOP_VIEWS)/views.hash
+	@echo "acq_top: views"
+	@mkdir -p $(TOP_VIEWS)
+	@for corner in slow typ fast; do \
+	  VIEW_STAGE=6_final CORNER=$$corner LEVEL=acq_top BUILD=$(TOP_BUILD) openroad -no_init -exit -threads $(FLOW_THREADS) \
+	    flow/scripts/abstract.tcl > $(TOP_BUILD)/logs/views_$$corner.log 2>&1 \
+	    || { tail -n 30 $(TOP_BUILD)/logs/views_$$corner.log; exit 1; }; \
+	done
+
+$(TOP_VIEWS)/views.hash: $(TOP_BUILD)/6_final.odb $(CORR_VIEW_FILES) FORCE
+	@mkdir -p $(TOP_VIEWS)
+	@flow/scripts/hash_inputs.sh $@ flow/scripts/abstract.tcl $(TOP_BUILD)/6_final.odb $(CORR_VIEW_FILES) \
+	  constraints/acq_top_func.sdc $(STAGE_COMMON) flow/acq_top/settings.tcl
+
+# HAND-OFF VIEWS
+# For each level: GDS, LEF, Liberty at the slow, typical and fast corners
+# (mode func, from the routed design and its extracted parasitics), the
+# netlist, one SPEF for each corner and the constraints of both modes.
+HANDOFF := build/handoff
+views: $(CORR_BUILD)/6_final.gds $(TOP_BUILD)/6_final.gds $(CORR_VIEW_FILES) $(TOP_VIEW_FILES)
+	@for level in acq_corr acq_top; do \
+	  out=$(HANDOFF)/$$level; rm -rf $$out; mkdir -p $$out; \
+	  cp $(FLOW_BUILD)/$$level/6_final.gds $$out/$$level.gds; \
+	  cp $(FLOW_BUILD)/$$level/6_final.v $$out/$$level.v; \
+	  cp $(FLOW_BUILD)/$$level/views/$$level.lef $$out/; \
+	  for corner in slow typ fast; do cp $(FLOW_BUILD)/$$level/views/$${level}_$$corner.lib $$out/; done; \
+	  cp $(FLOW_BUILD)/$$level/6_final.spef $$out/$${level}_typ.spef; \
+	  for corner in slow fast; do cp $(FLOW_BUILD)/$$level/6_final_$$corner.spef $$out/$${level}_$$corner.spef; done; \
+	  for mode in func shift; do cp constraints/$${level}_$$mode.sdc $$out/; done; \
+	  echo "$$level: $$(ls $$out | wc -l) files in $$out"; \
+	done
 
 # TARGETS
 synth-corr: $(CORR_BUILD)/1_synth.v

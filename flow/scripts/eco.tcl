@@ -1,0 +1,125 @@
+source flow/scripts/common.tcl
+source flow/scripts/reports.tcl
+# Port budgets count from the built tree's mean arrival.
+set ::clock_tree_built 1
+load_stage 5_drt
+set block [ord::get_db_block]
+
+# PARASITICS
+# The routed database is extracted as sign-off extracts it, in a session of
+# its own, since extraction drops the router's patches from the database it
+# works on.
+proc read_extracted {stage} {
+  global build capacitance_scale
+  exec env EXTRACT_STAGE=$stage openroad -no_init -exit -threads [thread_count] \
+    flow/scripts/extract.tcl > $build/logs/extract_$stage.log 2>@1
+  foreach corner [dict keys $capacitance_scale] {
+    read_spef -corner $corner $build/${stage}_$corner.spef
+  }
+}
+read_extracted 5_drt
+write_reports 5_eco_before
+
+# SNAPSHOT
+# Each net's pins and each cell's master and place, to find what the repair
+# touched.
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
+}
+
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+set cells_before [dict create]
+foreach inst [$block getInsts] { dict set cells_before [$inst getName] [cell_state $inst] }
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set nets_before [$net getName] [net_pins $net]
+}
+
+# The router reads back no path that goes on after a point with an end
+# extension, which it writes itself at macro and partition pins (DRT-1010,
+# non-orthogonal wire). They are listed before the repair, and once anything
+# is routed again, they are too.
+proc extended_paths {net} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set after_extension 0
+  while {1} {
+    set step [$decoder next]
+    if {$step == $odb::dbWireDecoder_END_DECODE} { return 0 }
+    if {$after_extension && $step == $odb::dbWireDecoder_PATH} { return 1 }
+    set after_extension [expr {$step == $odb::dbWireDecoder_POINT_EXT}]
+  }
+}
+
+set extended {}
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL" && [extended_paths $net]} { lappend extended [$net getName] }
+}
+puts "nets with extended paths: [llength $extended]"
+
+# REPAIR
+global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
+repair_timing -hold -hold_margin $eco_hold_margin
+# Legalization here drops the routing padding of the earlier stages, since
+# a full area may have no room for it and the ECO's cells move locally.
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+check_placement
+global_connect
+
+# TOUCHED NETS
+# Every net with a new, moved or resized cell on it, or with other pins than
+# before, loses its wires and is routed again.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+if {[dict size $touched]} {
+  set repaired [dict size $touched]
+  foreach name $extended {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { dict set touched $name $net }
+  }
+  puts "nets touched by the repair: $repaired, with extended paths as well: [dict size $touched]"
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental
+
+# DETAILED ROUTING
+if {[dict size $touched]} {
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+  detailed_route -output_drc $build/reports/5_eco.drc.rpt -droute_end_iter 64 -verbose 1
+  check_antennas -report_file $build/reports/5_eco.antenna.rpt
+  for {set round 0} {$round < 3 && [ant::antenna_violation_count] > 0} {incr round} {
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+    check_placement
+    global_connect
+    detailed_route -output_drc $build/reports/5_eco.drc.rpt -droute_end_iter 64 -verbose 1
+    check_antennas -report_file $build/reports/5_eco.antenna.rpt
+  }
+}
+
+save_stage 5_eco
+read_extracted 5_eco
+write_reports 5_eco
