@@ -96,6 +96,9 @@ module acq_cancel (
   logic               run_a;
   logic [10:0]        sample_a;
   logic [15:0]        theta_a;
+  logic [8:0]         theta_low_sum;    // low byte and its carry
+  logic [7:0]         theta_high_sum;   // high byte, no carry in
+  logic [8:0]         theta_high_carry; // high byte plus one, in bits 8:1
   logic [10:0]        half_chip_a;  // (n - phase) mod 2048
   logic [1:0]         winner_a;
   logic signed [20:0] held_i;
@@ -108,6 +111,15 @@ module acq_cancel (
   logic               word_end_a;
 
   assign word_end_a = run_a && half_chip_a[5:0] == 6'd63 && sample_a != 11'd2047;
+
+  // OSCILLATOR STEP
+  // Carry select: both high-byte sums are formed beside the low byte, and
+  // the low byte's carry picks one. The plain 16-bit ripple missed setup by
+  // 2.1 ns after the tree stage at the top. Ones in bit 0 of both operands
+  // carry the extra one, so the second high sum is a single adder.
+  assign theta_low_sum = {1'b0, theta_a[7:0]} + {1'b0, held_frequency[7:0]};
+  assign theta_high_sum = theta_a[15:8] + held_frequency[15:8];
+  assign theta_high_carry = {theta_a[15:8], 1'b1} + {held_frequency[15:8], 1'b1};
 
   // ASSERTION ENABLE
   // Set by the first reset and read only by the assertions, which would
@@ -156,7 +168,7 @@ module acq_cancel (
         code_next <= code_second;
       end else if (run_a) begin
         sample_a <= sample_a + 11'd1;
-        theta_a <= theta_a + held_frequency;
+        theta_a <= {theta_low_sum[8] ? theta_high_carry[8:1] : theta_high_sum, theta_low_sum[7:0]};
         half_chip_a <= half_chip_a + 11'd1;
         if (sample_a == 11'd2047) begin
           run_a <= 1'b0;
