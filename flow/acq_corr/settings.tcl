@@ -55,6 +55,7 @@ set max_routing_layer Metal5
 
 # PLACEMENT
 set place_density 0.60
+set place_padding 1
 set threads 8
 
 # CLOCK TREE

@@ -81,6 +81,29 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance -repair_clock_nets
 
+# CELLS BEYOND THE CORE
+# The tree builder can leave a buffer beyond the core's edge until
+# legalization. Such cells are moved inside first, since the steps below
+# put new buffers beside them.
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$box getDX])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$box getDY])}]
+  if {$x != [$box xMin] || $y != [$box yMin]} { $inst setLocation $x $y }
+}
+
+# GATES, WIDE NETS AND FANOUT
+# Done before the SRAM clock pins rejoin the tree, so that a leaf split by
+# area never parts an SRAM from its output registers. Leaves are not padded
+# here as in the partition: the band's tree spreads over 0.5 ns, and padding
+# it took over 3,000 buffers in a trial.
+set_propagated_clock [all_clocks]
+puts "clock gates moved up: [hoist_clock_gates *$core_clock_root_instance $clock_gate_threshold 8]"
+puts "clock nets split for width: [split_wide_clock_nets $clock_net_span]"
+puts "clock nets split for fanout: [split_clock_fanout 8]"
+
 proc output_register_leaf {inst} {
   set best NULL
   set best_loads 1000
@@ -174,27 +197,6 @@ foreach inst $capture_flops {
   incr matched
 }
 puts "capture lanes matched: $matched"
-
-# CELLS BEYOND THE CORE
-# The tree builder can leave a buffer beyond the core's edge until
-# legalization. Such cells are moved inside first, since the steps below
-# put new buffers beside them.
-set core [$block getCoreArea]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$box getDX])}]
-  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$box getDY])}]
-  if {$x != [$box xMin] || $y != [$box yMin]} { $inst setLocation $x $y }
-}
-
-# GATES, WIDE NETS AND FANOUT
-# Leaves are not padded here as in the partition: the band's tree spreads
-# over 0.5 ns, and padding it took over 3,000 buffers in a trial.
-set_propagated_clock [all_clocks]
-puts "clock gates moved up: [hoist_clock_gates *$core_clock_root_instance $clock_gate_threshold 8]"
-puts "clock nets split for width: [split_wide_clock_nets $clock_net_span]"
-puts "clock nets split for fanout: [split_clock_fanout 8]"
 
 # PADDING
 # One shared chain after the root multiplexer delays whichever side would see

@@ -71,6 +71,10 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # PLACEMENT
 set place_density 0.60
+# The band's rows are about two thirds full, and a site of padding on each
+# side of every cell left global placement no room to keep paths together:
+# without it a trial's tree stage went from -2.88 ns to -0.38 ns.
+set place_padding 0
 set routability_driven 1
 set threads 8
 

@@ -4,6 +4,45 @@ source flow/scripts/clock_roots.tcl
 load_stage 3_dpl
 set block [ord::get_db_block]
 
+# SRAM OUTPUT REGISTERS
+# Timing repair inside global placement can put buffers between an SRAM
+# output and its register and pull the register towards its loads, in one
+# trial 2.2 mm away to the other capture bank. The buffers are taken out and
+# each register goes back under its pin before the chains are ordered.
+set offset [ord::microns_to_dbu [expr {$macro_halo + $sram_register_offset}]]
+set unbuffered 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ni $macros} continue
+  set box [$inst getBBox]
+  foreach pin [$inst getITerms] {
+    if {![string match A_DOUT* [[$pin getMTerm] getName]] || [$pin getNet] eq "NULL"} continue
+    set net [$pin getNet]
+    while {1} {
+      set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : ""} }] {}]
+      if {[llength $loads] != 1} break
+      set buffer [[lindex $loads 0] getInst]
+      if {![string match sg13g2_buf* [[$buffer getMaster] getName]]} break
+      set output [[$buffer findITerm X] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $net
+        }
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      incr unbuffered
+    }
+    set pin_box [$pin getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {[$pin_box yMin] == [$box yMin] ? [$box yMin] - $offset : [$box yMax] + $offset}]
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} { [$load getInst] setLocation $x $y }
+    }
+  }
+}
+puts "buffers taken out of SRAM read paths: $unbuffered"
+
 # SYNCHRONIZER STAGES
 # A chain's end feeds scan_out as well, and a synchronizer stage may feed
 # nothing but its next stage, so no chain ends on a synchronizer's flop.

@@ -7,7 +7,8 @@ buffer_ports -inputs -outputs
 # GLOBAL PLACEMENT
 set placement_options {}
 if {[info exists routability_driven] && $routability_driven} { lappend placement_options -routability_driven }
-global_placement -timing_driven {*}$placement_options -density $place_density -pad_left 1 -pad_right 1
+global_placement -timing_driven {*}$placement_options -density $place_density \
+  -pad_left $place_padding -pad_right $place_padding
 
 # SRAM OUTPUT REGISTERS
 # Each register behind an SRAM output goes under the pin that feeds it, just
