@@ -589,6 +589,37 @@ def case_reset_nocodes(lanes):
     return reset_sequence(case)
 
 
+def case_reset_recode(lanes):
+    user = RESET_USERS[0].user
+    slot = model.CODE_WORDS_PER_USER * user
+    case = Case("reset_recode", lanes, CODE_MEMORY)
+    case.note("user 6 takes the spare code as soon as the reset ends")
+    case.send(model.cmd_code_write(slot, spare_code_words()), model.cmd_capture(True))
+    case.idle(SHORT_SETTLE_CYCLES)
+    planted = model.UserSignal(SPARE, RESET_USERS[0].phase, RESET_USERS[0].doppler,
+                               RESET_USERS[0].amplitude, RESET_USERS[0].carrier)
+    words = window([planted, RESET_USERS[1]], 4.0, 52)
+    case.burst(words)
+    case.send(model.cmd_load(), model.cmd_sweep(user, 290, 22, 65472, 64, 20000))
+    case.wait()
+    report = case.model.sweeps[-1]
+    require(report.detected and report.peak.phase == planted.phase and report.chosen == 2,
+            "reset_recode: user not found with the new code")
+
+    # The old code must miss the user, so that a lost write cannot pass.
+    samples_i, samples_q = model.unpack_samples(words)
+    freqs = [(65472 + k * 64) & 0xFFFF for k in range(model.PARTITIONS)]
+    phases = np.arange(289, 313)
+    sums_i, sums_q = model.correlate(samples_i, samples_q, model.user_chips(CODE_MEMORY, user),
+                                     freqs, phases)
+    require(int(np.max(sums_i * sums_i + sums_q * sums_q)) < 20000 << model.DEFAULT_ENERGY_SHIFT,
+            "reset_recode: the old code finds the user too")
+
+    case.note("user 6 gets its own code back")
+    case.send(model.cmd_code_write(slot, CODE_MEMORY[slot:slot + model.CODE_WORDS_PER_USER]))
+    return finish_case(case)
+
+
 # LANES AND PARTITIONS
 
 LANE_SHIFT = 14
@@ -730,6 +761,7 @@ CASES = {
     "bursts": case_bursts,
     "reset_base": case_reset_base,
     "reset_nocodes": case_reset_nocodes,
+    "reset_recode": case_reset_recode,
     "lanes": case_lanes,
     "bank_order": case_bank_order,
 }

@@ -21,6 +21,7 @@ module acq_tb;
   localparam int MAX_ERRORS = 8;
   localparam int FIGURE_PASSES = 8;
   localparam int IDLE_PACKETS = 16;
+  localparam int HELD_PACKET_CYCLES = 3;
   localparam real WATCHDOG_NS = 20.0e6;
 
   // RECORD TYPES
@@ -57,9 +58,11 @@ module acq_tb;
   localparam int BACKED_UP[4][2] = '{'{14, 0}, '{17, 1}, '{13, 1}, '{12, 0}};
 
   // Cycles after SWEEP_START of reset_nocodes: code lead, samples, end of the
-  // first pass, peak report and cancellation. The partition reset follows the
-  // pin by three edges.
-  localparam int SWEEP_RESET_POINTS[5][2] = '{'{0, 3}, '{20, 2000}, '{2058, 2085}, '{6190, 6212}, '{6230, 8270}};
+  // first pass, energy of the last pass, neighbour reread and cancellation. The
+  // partition reset follows the pin by three edges. Where the last column is
+  // set, the next case rewrites a code as soon as the reset ends.
+  localparam int SWEEP_RESET_POINTS[6][3] = '{'{0, 3, 1}, '{20, 2000, 0}, '{2058, 2085, 0}, '{6190, 6200, 0},
+                                              '{6201, 6206, 1}, '{6230, 8270, 1}};
 
   // PORTS
   logic core_clk = 1'b0;
@@ -191,6 +194,7 @@ module acq_tb;
   int expect_index[$];
   longint receive_cycle[$];
   bit receive_measured[$];
+  logic [31:0] received_words[$];
   int received = 0;
 
   function automatic int record_words(logic [3:0] kind);
@@ -306,6 +310,7 @@ module acq_tb;
     received++;
     last_receive = cycle;
     receive_cycle.push_back(cycle);
+    received_words.push_back(word);
     receive_measured.push_back(measuring);
     if (verbose) $display("%0d: %s got %08h", cycle, place(index), word);
     if (index >= expect_word.size()) begin
@@ -1008,6 +1013,9 @@ module acq_tb;
     int random_first;
     int late_first;
     int late_count = random_between(20, 50);
+    int sweep_start;
+    int sweep_end;
+    longint offered;
 
     load_case("reset_nocodes", expected, masks);
     case_search(32'd2048, expected, masks, search, records, record_masks);
@@ -1032,8 +1040,27 @@ module acq_tb;
     send_words('{status_command(), drops_command()});
     await_words(expect_word.size());
 
+    // The decoder holds one packet behind the running sweep. The cancellation
+    // still runs when SWEEP_END leaves, so no later word may be taken before it.
+    sweep_start = expect_word.size();
     expect_record("capture during load", records, record_masks);
+    sweep_end = expect_word.size() - 2;
+    if (expect_kind[sweep_start] != REC_SWEEP_START || expect_kind[sweep_end] != REC_SWEEP_END)
+      fail($sformatf("%s: no detecting sweep to queue commands behind", case_name));
+    expect_exact("queued behind a sweep", '{{REC_STATUS, 15'h0, ENERGY_SHIFT_RESET, 3'b001, 1'b1, BANK_FREE, BANK_FREE},
+                                           32'(4096 + late_count), {REC_DROP_COUNT, 28'h0}, 32'h0});
     send_words(search);
+    while (received <= sweep_start && !abort_case) @(posedge core_clk);
+    back_to_back = 1'b1;
+    command_gap = 0;
+    offered = cycle;
+    send_words('{status_command()});
+    if (cycle - offered > HELD_PACKET_CYCLES)
+      fail($sformatf("%s: a packet behind a running sweep waited %0d cycles", case_name, cycle - offered));
+    send_words('{drops_command()});
+    back_to_back = 1'b0;
+    if (received <= sweep_end)
+      fail($sformatf("%s: a second packet was taken while the sweep was running", case_name));
     await_words(expect_word.size());
   endtask
 
@@ -1094,6 +1121,102 @@ module acq_tb;
     await_words(expect_word.size());
   endtask
 
+  // CAPTURE SWITCHED WHILE RX_FCLK RUNS
+  // Allowed difference between the samples counted and those sent after the
+  // CAPTURE word was taken. The enable passes the command path and two rx_fclk
+  // edges, and a sample already sent may still await its write edge.
+  localparam int SWITCH_EARLY = 1;
+  localparam int SWITCH_LATE = 3;
+
+  // Sample count from a STATUS record, checked against the samples sent while capture was on
+  function automatic logic [31:0] counted_samples(int index, int low, int high);
+    logic [31:0] count = received_words[index];
+    $display("%s: sample count %0d, %0d to %0d allowed", case_name, count, low, high);
+    if (int'(count) < low || int'(count) > high)
+      fail($sformatf("%s: sample count %0d, expected %0d to %0d", case_name, count, low, high));
+    return count;
+  endfunction
+
+  task automatic switch_capture_at(int sent_base, int samples, bit enable, output int switched);
+    wait (rx_samples_sent >= sent_base + samples);
+    send_words('{capture_command(enable)});
+    switched = rx_samples_sent - sent_base;
+  endtask
+
+  // Capture switched on and off inside running bursts
+  task automatic capture_switched_in_bursts();
+    localparam int IGNORED = 300;
+    localparam int TAIL = 600;
+    localparam int OPENING = 1200;
+    logic [31:0] expected[$];
+    logic [31:0] masks[$];
+    logic [31:0] search[$];
+    logic [31:0] records[$];
+    logic [31:0] record_masks[$];
+    int ignored_first;
+    int opening_first;
+    int sent_base;
+    int switched;
+    int status_index;
+    logic [31:0] count;
+
+    // The tail follows the window's samples, so that one burst sends both.
+    load_case("reset_nocodes", expected, masks);
+    case_name = "capture switched in bursts";
+    void'(add_random_samples(TAIL));
+    ignored_first = add_random_samples(IGNORED);
+    opening_first = add_random_samples(OPENING);
+
+    // Frames while capture is off, the last one a first half only. The
+    // receiver must not complete that half once capture is on.
+    burst_busy = 1'b1;
+    rx_start();
+    rx_idle(LEAD_IN_CYCLES);
+    for (int n = 0; n < IGNORED; n++) rx_sample(case_samples[ignored_first + n][15:0]);
+    rx_fragment(0);
+    rx_idle(DRAIN_TAIL_CYCLES);
+    rx_stop();
+    burst_busy = 1'b0;
+    send_words('{capture_command(1'b1)});
+
+    // a whole window, switched off in the tail that follows it
+    sent_base = rx_samples_sent;
+    fork
+      send_burst(0, 2048 + TAIL, DRAIN_TAIL_CYCLES, LEAD_IN_CYCLES);
+      switch_capture_at(sent_base, 2048 + random_between(200, 400), 1'b0, switched);
+    join
+    wait_cycles(64);
+    status_index = expect_word.size();
+    expect_record("capture switched off", '{{REC_STATUS, 15'h0, ENERGY_SHIFT_RESET, 3'b000, 1'b0, BANK_FREE, BANK_FULL},
+                                           32'h0, {REC_DROP_COUNT, 28'h1}, 32'h0},
+                  '{32'hFFFF_FFFF, 32'h0, 32'hFFFF_FFFF, 32'hFFFF_FFFF});
+    send_words('{status_command(), drops_command()});
+    await_words(expect_word.size());
+    count = counted_samples(status_index + 1, switched - SWITCH_EARLY, switched + SWITCH_LATE);
+
+    // switched on part way, into bank B, which the burst end frees again
+    sent_base = rx_samples_sent;
+    fork
+      send_burst(opening_first, OPENING, DRAIN_TAIL_CYCLES, LEAD_IN_CYCLES);
+      switch_capture_at(sent_base, random_between(300, 500), 1'b1, switched);
+    join
+    wait_cycles(64);
+    status_index = expect_word.size();
+    expect_record("capture switched on", '{{REC_STATUS, 15'h0, ENERGY_SHIFT_RESET, 3'b001, 1'b0, BANK_FREE, BANK_FULL},
+                                          32'h0, {REC_DROP_COUNT, 28'h1}, 32'h0},
+                  '{32'hFFFF_FFFF, 32'h0, 32'hFFFF_FFFF, 32'hFFFF_FFFF});
+    send_words('{status_command(), drops_command()});
+    await_words(expect_word.size());
+    void'(counted_samples(status_index + 1, int'(count) + OPENING - switched - SWITCH_LATE,
+                          int'(count) + OPENING - switched + SWITCH_EARLY));
+
+    case_search(32'd0, expected, masks, search, records, record_masks);
+    expect_record("capture switched in bursts", records, record_masks);
+    expect_exact("capture switched in bursts", '{{REC_DROP_COUNT, 28'h0}, 32'h0});
+    send_words({search, drops_command()});
+    await_words(expect_word.size());
+  endtask
+
   // TESTS
   task automatic run_cases(string names[$]);
     power_on();
@@ -1113,6 +1236,8 @@ module acq_tb;
     run_cases('{"bursts"});
     reset_core(RESET_CYCLES, 1'b1);
     framing_errors();
+    reset_core(RESET_CYCLES, 1'b1);
+    capture_switched_in_bursts();
   endtask
 
   task automatic test_collisions();
@@ -1159,12 +1284,12 @@ module acq_tb;
     interrupt_case("reset_nocodes", span, RESET_CYCLES, 1'b1);
     run_case("reset_nocodes", PLAIN);
 
-    // resets in the code lead, the sample stream, the energy and peak report, and the cancellation
+    // resets in the code lead, the sample stream, the energy, the peak report and the cancellation
     foreach (SWEEP_RESET_POINTS[i]) begin
       reset_core(RESET_CYCLES, 1'b0);
       reset_in_sweep(random_between(SWEEP_RESET_POINTS[i][0], SWEEP_RESET_POINTS[i][1]));
       sweep_without_window();
-      run_case("reset_nocodes", PLAIN);
+      run_case(SWEEP_RESET_POINTS[i][2] ? "reset_recode" : "reset_nocodes", PLAIN);
     end
   endtask
 
