@@ -76,6 +76,58 @@ Units and hierarchy
      - wrappers of the SRAM macros (with their output registers), the
        clock gate ``sg13g2_slgcp_1`` and the synchronizer
 
+Size
+~~~~
+
+Each partition synthesizes to 16,766 cells at ``LANES = 9``, at its estimate
+of 17,000. The top's own logic came out at 24,439 cells against the first
+estimate of 14,000, mostly in the sequencer's four-way selection and
+records, the cancellation unit's arithmetic and the 32-word result FIFO.
+That figure is the top's planned size from the first synthesis on. It stays
+under the ceiling of 28,000 and is neither padded nor cut. The breakdown is
+from the synthesis report of the flow (macros not counted, each SRAM
+wrapper's output register with its unit).
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - area (um2)
+   * - ``acq_sequencer``
+     - 7,485
+     - 105,500
+   * - ``acq_cancel`` with its clock gate
+     - 6,715
+     - 82,300
+   * - ``acq_result_port``
+     - 5,597
+     - 91,900
+   * - ``acq_capture_banks`` with its gate, synchronizer and output registers
+     - 1,623
+     - 33,100
+   * - ``acq_residual`` with its output registers
+     - 998
+     - 20,100
+   * - ``acq_rx_fifo`` with its pointer synchronizers
+     - 803
+     - 14,100
+   * - ``acq_cmd_decoder``
+     - 715
+     - 13,000
+   * - ``acq_broadcast``
+     - 438
+     - 13,700
+   * - ``acq_rx_capture`` with its gate and synchronizer
+     - 40
+     - 1,300
+   * - ``acq_clock_reset`` with its synchronizers
+     - 25
+     - 600
+   * - total
+     - 24,439
+     - 375,500
+
 Memories
 --------
 
@@ -450,14 +502,40 @@ Both levels take the tree builder's H-tree with sink clusters of at most
 seven, so that the SRAM clock pin that joins a leaf afterwards keeps the
 leaf within the fanout limit of 8. Before the tree is built, each SRAM clock
 pin leaves the tree, and afterwards it joins the leaf buffer that clocks
-its own output registers. A root that the tree builder leaves with more
-than eight loads is split under copies of its driver.
+its own output registers.
+
+The tree builder gives a clock gate's input the arrival of a register and
+leaves out the gate and the tree below it, so gated registers came 0.17 to
+0.32 ns later than plain ones in the partition. Three steps follow the
+tree, in ``flow/scripts/clock_roots.tcl``:
+
+- Each clock gate whose registers come later on average than the plain
+  registers of its tree moves up to the buffer whose output is that much
+  earlier. In the partition all ten gates moved, one to three levels.
+- A leaf whose loads spread further than a set span (400 um in the
+  partition, 150 um at the top) is split by area, with copies of its
+  driver on the same input, so that no sink gets a further stage. Roots
+  with more than eight loads are then split under copies of their driver.
+- Every leaf whose registers all end more than 0.12 ns before the latest
+  register gets a buffer ahead of its driver, round by round. A net that
+  also feeds further buffers moves only its early registers behind the new
+  buffer. In the partition this took 179 buffers.
+
+The partition's skew share of 0.2 ns is the spread of its own tree, judged
+on late arrivals at the slow corner. The derate on its branches belongs to
+the 0.31 ns derate share of the table above, so the clock report gives the
+derated spread inside each partition for information only. The skew over
+the chip is judged with the derate against 0.8 ns.
 
 At the top the receiver's ten capture flops take ``rx_fclk`` from the root
 multiplexer through one buffer beside them and, for the falling-edge flops,
 the local inverter, outside the tree builder's reach. Each lane's data path
 gets a multiplexer on the clock multiplexer's select and a buffer, like the
-clock, and one more buffer for the falling-edge flop. The four partition
+clock, and one more buffer for the falling-edge flop. The clock multiplexer
+also drives the receiver's tree and was 0.5 to 0.8 ns slower at the slow
+corner than the lanes' lightly loaded ones, so each lane also gets a delay
+cell (``sg13g2_dlygate4sd3_1``) after its multiplexer. Being logic, its
+delay scales over the corners like the clock path's. The four partition
 clock pins hang on one buffer beside the root multiplexer at the die
 centre. The band's tree came out longer than planned (about 3.0 ns from the
 pin at the slow corner, against the partition's 1.6 ns of internal
@@ -465,6 +543,40 @@ latency), so the shared padding chain after the root multiplexer went to
 the partition branch instead of the band: the stage measures both sides'
 mean arrival and adds buffers on the earlier side until they match within
 half a stage.
+
+Parasitics
+~~~~~~~~~~
+
+Sign-off reads the slow corner with every capacitance 12% above the
+extraction and the fast corner 12% below it (the capacitance unit of its
+SPEF files), and gives each cut the resistance of the technology LEF, ten
+times what the platform's ``setRC.tcl`` sets. The flow's estimates and its
+own SPEF files follow both since the closure runs. Before that the flow read
+the top's cancellation path 0.57 ns better than sign-off on the same
+layout, all of it from the capacitance scale.
+
+Power grid
+~~~~~~~~~~
+
+The top's TopMetal1 straps come in close pairs (8 um apart, 75.6 um pitch),
+and one pair is centred in the vertical channel between the partitions of
+each row. That channel is the only place where the band's grid meets the
+TopMetal2 straps over the partitions, which carry their supply pins. With
+straps evenly spread, only VDD landed in the channel, and VSS fell into
+three pieces: the band and the two rows of partitions.
+
+Routed ECO
+~~~~~~~~~~
+
+After detailed routing each level passes an ECO stage
+(``flow/scripts/eco.tcl``). It extracts the routed database as sign-off
+does, repairs slew, capacitance, setup and hold with small margins, and
+legalizes without the routing padding of the earlier stages. Every net with
+a new, moved or resized cell, or with other pins than before, loses its
+wires and is routed again, together with every net whose wire goes on after
+a point with an end extension. The router writes such points at macro and
+partition pins and cannot read them back (DRT-1010, non-orthogonal wire),
+which stopped the first ECO attempt.
 
 RTL freeze
 ----------
