@@ -102,7 +102,7 @@ $(eval $(call STAGE,acq_corr,4_stitch,flow/acq_corr/stitch.tcl,$(CORR_BUILD)/3_d
 $(eval $(call STAGE,acq_corr,4_cts,flow/scripts/cts.tcl,$(CORR_BUILD)/4_stitch.odb,flow/scripts/clock_roots.tcl))
 $(eval $(call STAGE,acq_corr,5_grt,flow/scripts/global_route.tcl,$(CORR_BUILD)/4_cts.odb))
 $(eval $(call STAGE,acq_corr,5_drt,flow/scripts/detail_route.tcl,$(CORR_BUILD)/5_grt.odb))
-$(eval $(call STAGE,acq_corr,5_eco,flow/scripts/eco.tcl,$(CORR_BUILD)/5_drt.odb,flow/scripts/extract.tcl))
+$(eval $(call STAGE,acq_corr,5_eco,flow/scripts/eco.tcl,$(CORR_BUILD)/5_drt.odb,flow/scripts/extract.tcl flow/scripts/clock_roots.tcl flow/acq_corr/eco_settings.tcl))
 $(eval $(call STAGE,acq_corr,6_final,flow/scripts/final.tcl,$(CORR_BUILD)/5_eco.odb))
 $(eval $(call GDS,acq_corr,$(SRAM_GDS)))
 
@@ -119,7 +119,7 @@ $(eval $(call STAGE,acq_top,4_stitch,flow/acq_top/stitch.tcl,$(TOP_BUILD)/3_dpl.
 $(eval $(call STAGE,acq_top,4_cts,flow/acq_top/cts.tcl,$(TOP_BUILD)/4_stitch.odb,flow/scripts/clock_roots.tcl))
 $(eval $(call STAGE,acq_top,5_grt,flow/scripts/global_route.tcl,$(TOP_BUILD)/4_cts.odb))
 $(eval $(call STAGE,acq_top,5_drt,flow/scripts/detail_route.tcl,$(TOP_BUILD)/5_grt.odb))
-$(eval $(call STAGE,acq_top,5_eco,flow/scripts/eco.tcl,$(TOP_BUILD)/5_drt.odb,flow/scripts/extract.tcl))
+$(eval $(call STAGE,acq_top,5_eco,flow/scripts/eco.tcl,$(TOP_BUILD)/5_drt.odb,flow/scripts/extract.tcl flow/scripts/clock_roots.tcl flow/acq_top/eco_settings.tcl))
 $(eval $(call STAGE,acq_top,6_final,flow/scripts/final.tcl,$(TOP_BUILD)/5_eco.odb))
 $(eval $(call GDS,acq_top,$(SRAM_GDS) $(CORR_BUILD)/6_final.gds,$(CORR_VIEWS)/acq_corr.lef))
 
@@ -160,8 +160,11 @@ $(TOP_VIEWS)/views.hash: $(TOP_BUILD)/6_final.odb $(CORR_VIEW_FILES) FORCE
 
 # HAND-OFF VIEWS
 # For each level: GDS, LEF, Liberty at the slow, typical and fast corners
-# (mode func, from the routed design and its extracted parasitics), the
-# netlist, one SPEF for each corner and the constraints of both modes.
+# (mode func, from the routed design and its extracted parasitics, each
+# corner written in a session of its own), the netlist, one SPEF for each
+# corner and the constraints of both modes. Each Liberty file names the mode
+# and source in its comment, and MANIFEST.txt lists every file with its
+# SHA-256 and what it is.
 HANDOFF := build/handoff
 views: $(CORR_BUILD)/6_final.gds $(TOP_BUILD)/6_final.gds $(CORR_VIEW_FILES) $(TOP_VIEW_FILES)
 	@for level in acq_corr acq_top; do \
@@ -169,10 +172,25 @@ views: $(CORR_BUILD)/6_final.gds $(TOP_BUILD)/6_final.gds $(CORR_VIEW_FILES) $(T
 	  cp $(FLOW_BUILD)/$$level/6_final.gds $$out/$$level.gds; \
 	  cp $(FLOW_BUILD)/$$level/6_final.v $$out/$$level.v; \
 	  cp $(FLOW_BUILD)/$$level/views/$$level.lef $$out/; \
-	  for corner in slow typ fast; do cp $(FLOW_BUILD)/$$level/views/$${level}_$$corner.lib $$out/; done; \
+	  for corner in slow typ fast; do \
+	    sed '0,/^  comment *: "";$$/s//  comment : "'$$level' timing model, mode func (scan_en 0, and scan_mode 0 at the top), '$$corner' corner, from the routed design and its extracted parasitics";/' \
+	      $(FLOW_BUILD)/$$level/views/$${level}_$$corner.lib > $$out/$${level}_$$corner.lib; \
+	    grep -q 'mode func' $$out/$${level}_$$corner.lib || { echo "$$level $$corner: no comment line to state the mode"; exit 1; }; \
+	  done; \
 	  cp $(FLOW_BUILD)/$$level/6_final.spef $$out/$${level}_typ.spef; \
 	  for corner in slow fast; do cp $(FLOW_BUILD)/$$level/6_final_$$corner.spef $$out/$${level}_$$corner.spef; done; \
 	  for mode in func shift; do cp constraints/$${level}_$$mode.sdc $$out/; done; \
+	  ( cd $$out && for file in *; do \
+	      case $$file in \
+	        *.gds) what="layout, streamed with the kit's cells and macros" ;; \
+	        *.lef) what="abstract: outline, pins, obstructions" ;; \
+	        *.lib) what="timing model, mode func, corner $${file##*_}" ;; \
+	        *.v) what="routed netlist" ;; \
+	        *.spef) what="extracted parasitics, corner $${file##*_}" ;; \
+	        *.sdc) what="constraints" ;; \
+	      esac; \
+	      echo "$$(sha256sum $$file | cut -d ' ' -f 1)  $$file  $$what"; \
+	    done > MANIFEST.txt ); \
 	  echo "$$level: $$(ls $$out | wc -l) files in $$out"; \
 	done
 

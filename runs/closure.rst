@@ -195,3 +195,128 @@ the router's patches from the database, so extraction runs in a session of
 its own (``flow/scripts/extract.tcl``). In the partition the ECO found a
 hold miss of 0.109 ns at the slow corner and routed 536 nets again in 182 s
 with no violation left.
+
+Closure run 4: the ECO on the routed top
+----------------------------------------
+
+Sign-off's whole run of the closure layout (flow at f1e73f3, recorded in
+runs/signoff_acq_top_closure.txt) passed grid, IR drop (VDD 0.228%, VSS
+0.302% against 1.5%), LVS and DRC (0 markers), and left four classes open::
+
+  fail setup/func/slow_1p08V_125C: -0.41603 ns (at least 0), u_sequencer/report_energy[21]$_DFFE_PN0P_/Q to u_sequencer/winner_q[11]$_DFFE_PN0P_/D; 87 of 8496 endpoints miss, by 14.44 ns in all
+  fail slew/func/typ_1p20V_25C: 201.6 ps (at most 150), u_capture_banks/window_start[1]$_DFFE_PN0P_/CLK; 6 of 3848 pins over
+  fail capacitance/func/slow_1p08V_125C: 2 pins over; worst u_capture_banks/place13619/X 324.2 fF (at most 300), u_broadcast/pass_range_first[43]$_DFF_PN0_/Q 614.6 fF (at most 600)
+  fail slew/func/slow_1p08V_125C: 3 pins over; worst u_sequencer/_10727_/B 2.515 ns (at most 2.507), partition_diode_1153/A 2.515 ns (at most 2.507)
+
+Causes, read from the routed database with sign-off's parasitics:
+
+- Setup. All 84 failing paths at the slow corner start at
+  ``u_sequencer/report_energy[21]`` and end at the sequencer's winner
+  registers. The launching register's clock arrives at 3.10 ns, the
+  capturing registers' at 2.65 to 2.84 ns: the paths lose 0.26 to 0.45 ns to
+  the top tree's own spread, which the top does not balance (a trial of leaf
+  padding there took 3,222 buffers). The winner registers have 1.35 ns and
+  more of setup slack after them (``winner_detect`` the least).
+- Clock slew. The six registers behind ``clkbuf_5_4_0_u_capture_banks/fill_clk``
+  stand at x = 2,300 to 2,344 um, and the buffer at x = 1,278 um: splitting
+  wide clock nets leaves the original driver where it was, with its own
+  share of the loads a millimetre away.
+- Capacitance and slew. The routed ECO's repair judged nets by its own
+  wire-load estimate (``EST-0027``), not by the extraction, and so left two
+  long nets over their limits; the antenna diodes beside partition pins
+  count as load.
+- Run time. The ECO stage took 11,775 s, 2 h 47 min of it in detailed
+  routing. Legalization had moved 32,228 cells slightly, and the 1,790 nets
+  with extended paths were routed again whole: 17,146 violations after the
+  first pass, and a last pass of 43 minutes on two of them.
+
+Fixes in the ECO stage (``flow/scripts/eco.tcl``):
+
+- Useful skew at capture leaves (``delay_capture_leaves`` in
+  ``flow/scripts/clock_roots.tcl``): a leaf whose registers miss setup gets a
+  buffer between its driver and its registers, round by round, by no more
+  than the setup slack after every register on it and never past the latest
+  register under the same clock root.
+- Leaf clock buffers farther than 150 um from the box of their registers
+  move to the registers' centre (``center_clock_drivers``).
+- A net that the extraction still shows over a slew or capacitance limit
+  after the repair gets a buffer at the centre of its loads.
+- Every cell that the repair leaves unchanged is locked during legalization,
+  so that only new and resized cells move: 363 nets are touched by the
+  repair in place of 1,668 with free legalization (trials on the same
+  routed database).
+
+At this record's commit the top's run of this stage was still routing; its
+figures follow in a later record.
+
+The nets with extended paths are still routed again whole. Four trials to
+keep them failed and were dropped; their scripts are not in the flow:
+
+- writing each such wire again from its shapes, one path per shape: the
+  router read them back, and stopped after its third pass with
+  ``DRT-0206`` (checkConnectivity, pin not visited) on 230 nets; the shape
+  walk had left out the router's patches;
+- writing them again step by step, patches included, with each extended end
+  made a plain point where the longer end stays inside a pin of the net
+  (1,790 nets, every step compared with the old wire): ``DRT-0206`` on four
+  nets at the residual even macro, all next to the ECO's changes, which the
+  router's search and repair had ripped up and could not join again;
+- the same, with every net that has a rewritten end within 150 um of a
+  changed cell routed again whole: 1,482 of the 1,790 were that close, and
+  ``DRT-0206`` still came on two tie nets at a capture macro;
+- holding the untouched ones as special nets with their shapes as special
+  wiring: the router stopped on their global-route guides
+  (``DRT-0218``), and with the guides cleared it ended with 4 Metal2 shorts
+  against the held shapes, which it cannot move, and then crashed while
+  writing pin access points back to the database
+  (``odb::dbITerm::setAccessPoint`` in ``io::Writer::updateDbAccessPoints``).
+
+The first of these runs moved every clock buffer farther than 150 um from
+its loads, trunk buffers with a single load among them (80 buffers), and was
+stopped at once; only leaf buffers move now (12 at the top).
+
+The partition's ECO with this stage (committed flow, on the routed
+database of a fresh partition build, ``build/flow_next``) routed 497 nets
+again (46 touched, 451 with extended paths) in 184 s with no violation left,
+setup +0.844 ns, hold +0.015 ns at the fast corner (flow's figures). With the
+partition's hold margin raised to 0.05 ns (see the own reports below) it
+took 198 s and read hold +0.046 ns at the fast corner, setup +0.846 ns.
+
+Own reports on the closure layout
+---------------------------------
+
+``make own-reports`` read the closure layout's sign-off netlists and
+parasitics (top from the flow at f1e73f3, partition from its whole run);
+the lines are in runs/own_reports_closure.txt. The clock report first
+stopped on its own assumption that the ``core_clk`` tree shares a pin past
+the port (``the tree of core_clk splits at the port``): the top's tree now
+splits the port's net for the fanout limit. A tree that splits at the port
+shares only the port, which has no latency to credit, and the report now
+says so and goes on; its fault target still fails as it should.
+
+.. list-table::
+   :header-rows: 1
+
+   * - report
+     - result
+   * - flat timing, func, slow
+     - setup -0.416 ns (as sign-off), 94 endpoints, TNS -15.43 ns
+   * - flat timing, func and shift, fast
+     - hold -0.011 ns on 4 endpoints: the scan path into
+       ``u_energy/u_memory/read_data[61]`` inside u_corr2 and u_corr3
+       (u_corr0 -0.001, u_corr1 0.000), which the partition alone reads at
+       +0.0105 ns; the partition's routed ECO now keeps 0.05 ns of hold
+   * - ``core_clk``, slow with derate
+     - insertion 3.30 to 3.68 ns (limit 5.1); pin to partition pin 1.425 to
+       1.498 ns (share 1.4); skew inside each partition 0.295 to 0.297 ns
+       (share 0.2); top's sinks up to 0.282 ns outside the partitions' range
+       (0.25); over the chip 1.149 ns against 0.8 ns, with no common path
+       past the port to credit
+   * - ``core_clk``, fast
+     - insertion 1.44 to 1.68 ns, skew over the chip 0.597 ns
+   * - ``rx_fclk`` skew, slow
+     - 0.204 ns (limit 0.5)
+   * - per-lane capture budget
+     - all 20 lane and edge figures within 0.6 ns at both corners
+   * - SRAM reads, floorplan
+     - pass (partition utilization 53.4%, channels 29.76 um, outline 2.0004)

@@ -73,6 +73,28 @@ propagated clocks. Area is the core area of the level.
      - 37 NWell and implant faults at the receiver clock multiplexer
      - 5,753,500
 
+   * - `closure`_
+     - 53c6ca4 (tree); layout from the flow before f1e73f3
+     - ``acq_corr``
+     - routed, sign-off, whole run (runs/signoff_acq_corr.txt)
+     - +0.844
+     - 0
+     - -- / +0.011
+     - 0
+     - clean
+     - 1,066,867
+   * - `closure`_
+     - layout from the flow at f1e73f3, run on the tree of this record's commit
+     - ``acq_top``
+     - routed with the first ECO stage, sign-off, whole run (runs/signoff_acq_top_closure.txt)
+     - -0.416
+     - -14.44
+     - -- / +0.033
+     - 0
+     - clean
+     - 5,753,500
+
 .. _lanes: lanes.rst
 .. _route: route.rst
 .. _placement: placement.rst
+.. _closure: closure.rst

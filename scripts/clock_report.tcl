@@ -15,7 +15,9 @@ proc last_common_pin {port} {
     set net [get_nets -quiet -of_objects $pin]
     if {![llength $net]} break
   }
-  if {$pin eq ""} { error "the tree of $port splits at the port" }
+  # A tree that splits at the port shares nothing but the port, which has
+  # no latency to credit.
+  if {$pin eq ""} { return "" }
   return [get_full_name $pin]
 }
 
@@ -23,6 +25,7 @@ proc last_common_pin {port} {
 # the last common pin cancels in any skew, so it is credited, taking the
 # smaller credit of the two transitions.
 proc common_credit {pin clock} {
+  if {$pin eq ""} { return 0.0 }
   set credits {}
   foreach transition {rise fall} {
     set late [pin_latency $pin $transition $clock max]
@@ -128,7 +131,7 @@ run_report build/reports/clock-report/${mode}_$corner.txt {
 
   # CORE CLOCK SKEW
   set common [last_common_pin core_clk]
-  info_figure "core_clk last common pin" $common
+  info_figure "core_clk last common pin" [expr {$common eq "" ? "the port" : $common}]
   set spread [expr {[latest $sinks] - [earliest $sinks]}]
   info_figure "core_clk skew without common-path credit" [ns $spread]
   at_most "core_clk skew, whole chip" [expr {$spread - [common_credit $common core_clk]}] 0.8 $judged
@@ -145,7 +148,7 @@ run_report build/reports/clock-report/${mode}_$corner.txt {
   if {![llength $rising] || ![llength $falling]} { error "rx_fclk reaches no sink on one of its edges" }
   set common [last_common_pin rx_fclk]
   set credit [common_credit $common rx_fclk]
-  info_figure "rx_fclk last common pin" $common
+  info_figure "rx_fclk last common pin" [expr {$common eq "" ? "the port" : $common}]
   foreach {label members} [list "rising-edge" $rising "falling-edge" $falling] {
     info_figure "rx_fclk insertion, $label sinks" [ns [latest $members]]
     info_figure "rx_fclk skew, $label sinks" [ns [expr {[latest $members] - [earliest $members] - $credit}]]

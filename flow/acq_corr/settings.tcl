@@ -41,14 +41,6 @@ set scan_clock_mixing no_mix
 set grid_layers {Metal5 TopMetal1}
 set grid_pin_layer TopMetal1
 
-# ROUTED ECO
-# Repair on the extracted routed design, with small margins since its
-# parasitics are sign-off's.
-set eco_slew_margin 10
-set eco_cap_margin 10
-set eco_setup_margin 0.05
-set eco_hold_margin 0.02
-
 # ROUTING
 set min_routing_layer Metal2
 set max_routing_layer Metal5

@@ -49,14 +49,6 @@ set chain_slots {0 0 1 1 4 2 5 3 2 4 3 5 6 6 7 7}
 # GRID
 set grid_layers {Metal5 TopMetal1 TopMetal2}
 
-# ROUTED ECO
-# Repair on the extracted routed design, with small margins since its
-# parasitics are sign-off's.
-set eco_slew_margin 10
-set eco_cap_margin 10
-set eco_setup_margin 0.05
-set eco_hold_margin 0.02
-
 # ROUTING
 set min_routing_layer Metal2
 set max_routing_layer TopMetal2

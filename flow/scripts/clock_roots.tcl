@@ -331,3 +331,138 @@ proc hoist_clock_gates {root_pattern threshold limit} {
   }
   return $moved
 }
+
+
+# USEFUL SKEW AT CAPTURE LEAVES
+# A setup miss whose capturing register sits on a leaf that the tree clocks
+# earlier than its latest register is mended by delaying that leaf: a buffer
+# goes between the leaf's driver and its registers, round by round. A leaf
+# is delayed only by what its own misses need plus the margin, by no more
+# than the setup slack left after every one of its registers (so no path
+# that starts there breaks), and never past the latest register under the
+# same clock root and polarity (clock_root), so insertion and skew stay
+# within the tree's own spread. Hold at the
+# delayed registers is left to the hold repair that follows. Returns the
+# number of buffers inserted.
+proc delay_capture_leaves {cell margin rounds} {
+  set block [ord::get_db_block]
+  set inserted 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set leaves [dict create]
+    set latest [dict create]
+    set roots [dict create]
+    foreach inst [$block getInsts] {
+      if {[$inst findITerm SCD] eq "NULL"} continue
+      set clock [$inst findITerm CLK]
+      if {[$clock getNet] eq "NULL"} continue
+      set name [$inst getName]
+      set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+      if {$arrival eq "" || $arrival > 1e20} continue
+      if {[catch {clock_root $inst} root]} continue
+      if {![dict exists $latest $root] || $arrival > [dict get $latest $root]} { dict set latest $root $arrival }
+      dict set roots [$clock getNet] $root
+      set d_slack [get_property [get_pins $name/D] slack_max]
+      set q_slack [get_property [get_pins $name/Q] slack_max]
+      dict lappend leaves [$clock getNet] [list $clock $arrival $d_slack $q_slack]
+    }
+    set padded 0
+    dict for {net entries} $leaves {
+      set need 0.0
+      set room 1e9
+      set leaf_latest 0.0
+      foreach entry $entries {
+        lassign $entry pin arrival d_slack q_slack
+        set need [expr {max($need, $margin - $d_slack)}]
+        set room [expr {min($room, $q_slack - $margin)}]
+        set leaf_latest [expr {max($leaf_latest, $arrival)}]
+      }
+      if {$need <= 0.0} continue
+      set delay [expr {min($need, $room, [dict get $latest [dict get $roots $net]] - $leaf_latest)}]
+      if {$delay < 0.03} continue
+      # Only leaves that drive registers alone, from a buffer of the tree.
+      set driver NULL
+      set pure 1
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        } elseif {[[$iterm getInst] findITerm SCD] eq "NULL" && ![dummy_clock_load $iterm]} {
+          set pure 0
+        }
+      }
+      if {$driver eq "NULL" || !$pure} continue
+      if {![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} continue
+      set loads [lmap entry $entries {
+        set pin [lindex $entry 0]
+        get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]
+      }]
+      set box [[$driver getInst] getBBox]
+      insert_buffer -buffer_cell $cell -load_pins $loads \
+        -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+        -buffer_name capture_skew_$inserted -net_name capture_skew_net_$inserted
+      [[lindex [lindex $entries 0] 0] getNet] setSigType CLOCK
+      incr inserted
+      incr padded
+    }
+    puts [format "capture leaf delay round %d: %d leaves delayed" $round $padded]
+    if {!$padded} break
+  }
+  return $inserted
+}
+
+
+# CLOCK DRIVERS AWAY FROM THEIR LOADS
+# Splitting a wide clock net leaves the original driver where it was, with
+# its share of the loads possibly a millimetre away, so that the far leaf's
+# wire sits on one buffer (clock slew of 0.2 ns at the typical corner on the
+# capture banks' registers in the closure layout's sign-off run). A clock
+# buffer farther than the limit from the box of its loads moves to their
+# centre; its own input net, driven by a buffer of the tree, takes the
+# length instead. Only leaf buffers move, whose loads are all registers.
+# Returns the number of buffers moved.
+proc center_clock_drivers {limit} {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu $limit]
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver NULL
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
+    }
+    if {$driver eq "NULL" || ![llength $loads]} continue
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf* [[$inst getMaster] getName]]} continue
+    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
+    # Leaves only: every load a register's clock pin. A trunk buffer with
+    # one far load is the tree's own spacing and stays.
+    set leaf 1
+    foreach load $loads {
+      if {[[$load getInst] findITerm SCD] eq "NULL"} { set leaf 0 }
+    }
+    if {!$leaf} continue
+    set xs {}
+    set ys {}
+    foreach load $loads {
+      set box [[$load getInst] getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
+    set x0 [tcl::mathfunc::min {*}$xs]
+    set x1 [tcl::mathfunc::max {*}$xs]
+    set y0 [tcl::mathfunc::min {*}$ys]
+    set y1 [tcl::mathfunc::max {*}$ys]
+    lassign [$inst getLocation] x y
+    set dx [expr {max(0, $x0 - $x, $x - $x1)}]
+    set dy [expr {max(0, $y0 - $y, $y - $y1)}]
+    if {$dx + $dy <= $reach} continue
+    set cx [expr {round([tcl::mathfunc::double [tcl::mathop::+ {*}$xs]] / [llength $xs])}]
+    set cy [expr {round([tcl::mathfunc::double [tcl::mathop::+ {*}$ys]] / [llength $ys])}]
+    puts [format "clock driver %s moved %.0f um to the centre of its %d loads" [$inst getName] \
+      [ord::dbu_to_microns [expr {abs($cx - $x) + abs($cy - $y)}]] [llength $loads]]
+    $inst setLocation $cx $cy
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  return $moved
+}

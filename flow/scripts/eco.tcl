@@ -1,7 +1,10 @@
 source flow/scripts/common.tcl
 source flow/scripts/reports.tcl
+source flow/scripts/clock_roots.tcl
+source flow/$level/eco_settings.tcl
 # Port budgets count from the built tree's mean arrival.
 set ::clock_tree_built 1
+
 load_stage 5_drt
 set block [ord::get_db_block]
 
@@ -42,7 +45,8 @@ foreach net [$block getNets] {
 # The router reads back no path that goes on after a point with an end
 # extension, which it writes itself at macro and partition pins (DRT-1010,
 # non-orthogonal wire). They are listed before the repair, and once anything
-# is routed again, they are too.
+# is routed again, they are too. Rewriting their wires with plain ends, or
+# holding them as special nets while routing, failed in trials (runs/closure.rst).
 proc extended_paths {net} {
   set decoder [odb::dbWireDecoder]
   $decoder begin [$net getWire]
@@ -61,15 +65,83 @@ foreach net [$block getNets] {
 }
 puts "nets with extended paths: [llength $extended]"
 
+# RESIDUAL SLEW AND CAPACITANCE
+# The repair judges a net by its own estimate, not by the extracted wire, and
+# leaves a long net whose far loads see too slow an edge, or whose driver sees
+# too much load, by the extraction. Each net that the extraction still shows
+# over a limit gets a buffer at the centre of its loads, which takes them all.
+proc violating_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return $pins
+}
+
+proc repair_residual_electrical {cell} {
+  set nets [dict create]
+  foreach name [violating_pins] {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $pin] != 1} { error "residual electrical: no single pin $name" }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL"} { dict set nets [$net getName] $net }
+  }
+  set count 0
+  dict for {name net} $nets {
+    set loads {}
+    set x 0
+    set y 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lappend loads [get_pins [[$iterm getInst] getName]/[string map {[ \\[ ] \\]} [[$iterm getMTerm] getName]]]
+      set box [$iterm getBBox]
+      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {![llength $loads]} continue
+    set x [ord::dbu_to_microns [expr {$x / [llength $loads]}]]
+    set y [ord::dbu_to_microns [expr {$y / [llength $loads]}]]
+    insert_buffer -buffer_cell $cell -load_pins $loads -location [list $x $y] \
+      -buffer_name residual_buffer_$count -net_name residual_net_$count
+    puts "residual electrical: $name, [llength $loads] loads, buffer at $x $y"
+    incr count
+  }
+  return $count
+}
+
 # REPAIR
 global_route -start_incremental
+set centred [center_clock_drivers $eco_clock_driver_reach]
+puts "clock buffers moved to their loads: $centred"
+set skewed [delay_capture_leaves $eco_skew_cell $eco_skew_margin $eco_skew_rounds]
+puts "capture leaves delayed with $skewed buffers"
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+set residual [repair_residual_electrical $eco_electrical_cell]
+puts "nets left over their slew or capacitance limit by the repair, buffered at their loads: $residual"
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $eco_hold_margin
 # Legalization here drops the routing padding of the earlier stages, since
 # a full area may have no room for it and the ECO's cells move locally.
+# Every cell that the repair left in place and unchanged is locked during
+# legalization, so that only new and resized cells move and no routed
+# neighbour loses its wires.
 set_placement_padding -global -left 0 -right 0
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+puts "cells locked during legalization: [llength $locked]"
 check_placement
 global_connect
 
@@ -92,14 +164,12 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
-if {[dict size $touched]} {
-  set repaired [dict size $touched]
-  foreach name $extended {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} { dict set touched $name $net }
-  }
-  puts "nets touched by the repair: $repaired, with extended paths as well: [dict size $touched]"
+set repaired [dict size $touched]
+foreach name $extended {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} { dict set touched $name $net }
 }
+puts "nets touched by the repair: $repaired, with extended paths as well: [dict size $touched]"
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
