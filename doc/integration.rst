@@ -225,7 +225,7 @@ arrival for skew, with the trunk up to the last common pin credited. The
 fast corner is reported for information. Insertion is the latest arrival in
 each group of sinks. The figures come from the clock report on the routed
 netlists and parasitics of both levels. The mean arrival comes from the
-sign-off of the top.
+sign-off of the top, over its 211 port registers.
 
 .. list-table::
    :header-rows: 1
@@ -531,8 +531,9 @@ as the project's own reports do.
 Open misses
 -----------
 
-The block is not signed off. The sign-off leaves these items open. Figures
-marked as estimates rest on the partition's Liberty abstract.
+The block is not signed off. These items are open on the closure runs; the
+figures of the top rest on the partition's Liberty abstract and are
+estimates in that respect. Grid, IR drop, LVS and DRC pass at both levels.
 
 .. list-table::
    :header-rows: 1
@@ -544,48 +545,25 @@ marked as estimates rest on the partition's Liberty abstract.
      - limit
    * - slack
      - ``acq_top``
-     - setup in ``func`` at the slow corner, on the cancellation unit's NCO
-       accumulator (``u_cancel/theta_a``)
+     - setup in ``func`` at the slow corner, from
+       ``u_sequencer/report_energy`` into the sequencer's winner registers,
+       whose clock leaves come 0.26 to 0.45 ns early
      - |miss_setup_wns| (estimate) on |miss_setup_endpoints| endpoints,
-       |miss_setup_tns| in all (estimate), flat over both levels
+       |miss_setup_tns| in all (estimate); flat over both levels
        |flat_setup_wns|
      - 0 ns
-   * - grid
-     - ``acq_top``
-     - ``VSS`` in pieces, with fill cells at the band's west end and the
-       north partitions' ``VSS`` pins cut off
-     - |miss_grid_vss| pins and shapes cut off
-     - none
-   * - lvs
-     - ``acq_top``
-     - ``VSS`` in pieces, the smallest holding the ``VSS`` pins of
-       ``u_corr0`` and ``u_corr1``
-     - |miss_lvs_vss| pieces
-     - one
-   * - ir
-     - ``acq_top``
-     - the ``VSS`` drop, which cannot be computed while ``VSS`` is in
-       pieces (``VDD`` passes)
-     - the ``VSS`` drop under Power
-     - 1.5%
    * - clocks
      - ``acq_top``
-     - clock pin slew at the typical corner on the capture banks' gated
-       clock
+     - clock pin slew at the typical corner on six capture-bank registers
+       behind a leaf buffer 1.09 mm away
      - |miss_clock_slew| on |miss_clock_slew_pins| pins
      - 150 ps
    * - electrical
      - ``acq_top``
-     - capacitance on command decoder registers
+     - capacitance on a capture-bank buffer and a broadcast register, and
+       slew 8 ps over at a sequencer gate and two partition-pin diodes
      - |miss_cap| on |miss_cap_pins| pins
      - 300 fF
-   * - drc
-     - ``acq_top``
-     - NWell and pSD faults beside the receiver clock multiplexer, found on
-       the first layout, where the multiplexer stood against its row's
-       orientation, and not checked on a later layout
-     - |miss_drc| faults
-     - none
    * - mutants
      - ``acq_top``
      - mutants caught by the bench (control logic passes)
@@ -601,71 +579,85 @@ marked as estimates rest on the partition's Liberty abstract.
      - the top waits for the partition's own sign-off
      - partition verdict |verdict_corr|
      - PASS
+   * - own report: flat hold
+     - both
+     - hold at the fast corner on the scan path into the energy memory's
+       output register inside u_corr2 and u_corr3, 21 ps worse than the
+       partition alone
+     - -0.011 ns on 4 endpoints
+     - 0 ns
+   * - own report: ``core_clk``
+     - both
+     - skew over the chip at the slow corner with derate, with the pin to
+       partition pin (1.425 to 1.498 ns, share 1.4) and the skew inside
+       each partition (0.295 ns, share 0.2) over their shares
+     - |skew_core_slow|
+     - 0.8 ns
 
-Two limits are judged only by the project's own reports. They are the
-``core_clk`` skew over the chip and the per-lane capture budget. Both were
-missed at the slow corner on the first whole run, and their figures stand in
-the tables of sections Core clock and Sample port timing.
+The routed ECO stage now mends the first three at their causes (useful skew
+at the winner registers' leaves, leaf clock buffers moved to their
+registers, nets buffered by their extracted load), and the partition keeps
+0.05 ns of hold; none of that has been through sign-off yet.
 
-.. Measured figures, filled from the release run. Each stays "to be
-   measured" until then.
+.. Measured figures. They come from the closure runs, not yet from a release
+   run: sign-off's whole run of the partition on the tree of 53c6ca4, its
+   whole run of the top on the layout from the flow at f1e73f3
+   (runs/signoff_acq_top_closure.txt), and the own reports on both
+   (runs/own_reports_closure.txt).
 
-.. |cap_data0_rise_slow| replace:: to be measured
-.. |cap_data0_rise_fast| replace:: to be measured
-.. |cap_data0_fall_slow| replace:: to be measured
-.. |cap_data0_fall_fast| replace:: to be measured
-.. |cap_data1_rise_slow| replace:: to be measured
-.. |cap_data1_rise_fast| replace:: to be measured
-.. |cap_data1_fall_slow| replace:: to be measured
-.. |cap_data1_fall_fast| replace:: to be measured
-.. |cap_data2_rise_slow| replace:: to be measured
-.. |cap_data2_rise_fast| replace:: to be measured
-.. |cap_data2_fall_slow| replace:: to be measured
-.. |cap_data2_fall_fast| replace:: to be measured
-.. |cap_data3_rise_slow| replace:: to be measured
-.. |cap_data3_rise_fast| replace:: to be measured
-.. |cap_data3_fall_slow| replace:: to be measured
-.. |cap_data3_fall_fast| replace:: to be measured
-.. |cap_frame_rise_slow| replace:: to be measured
-.. |cap_frame_rise_fast| replace:: to be measured
-.. |cap_frame_fall_slow| replace:: to be measured
-.. |cap_frame_fall_fast| replace:: to be measured
-.. |skew_rx_slow| replace:: to be measured
-.. |skew_rx_fast| replace:: to be measured
-.. |ins_corr0_slow| replace:: to be measured
-.. |ins_corr0_fast| replace:: to be measured
-.. |ins_corr1_slow| replace:: to be measured
-.. |ins_corr1_fast| replace:: to be measured
-.. |ins_corr2_slow| replace:: to be measured
-.. |ins_corr2_fast| replace:: to be measured
-.. |ins_corr3_slow| replace:: to be measured
-.. |ins_corr3_fast| replace:: to be measured
-.. |ins_top_slow| replace:: to be measured
-.. |ins_top_fast| replace:: to be measured
-.. |arrival_top_slow| replace:: to be measured
-.. |arrival_top_fast| replace:: to be measured
-.. |skew_core_slow| replace:: to be measured
-.. |skew_core_fast| replace:: to be measured
-.. |ir_corr_vdd| replace:: to be measured
-.. |ir_corr_vss| replace:: to be measured
-.. |ir_top_vdd| replace:: to be measured
-.. |ir_top_vss| replace:: to be measured
-.. |ir_sum_vdd| replace:: to be measured
-.. |ir_sum_vss| replace:: to be measured
-.. |power_top| replace:: to be measured
-.. |power_corr| replace:: to be measured
-.. |miss_setup_wns| replace:: to be measured
-.. |miss_setup_endpoints| replace:: to be measured
-.. |miss_setup_tns| replace:: to be measured
-.. |flat_setup_wns| replace:: to be measured
-.. |miss_grid_vss| replace:: to be measured
-.. |miss_lvs_vss| replace:: to be measured
-.. |miss_clock_slew| replace:: to be measured
-.. |miss_clock_slew_pins| replace:: to be measured
-.. |miss_cap| replace:: to be measured
-.. |miss_cap_pins| replace:: to be measured
-.. |miss_drc| replace:: to be measured
-.. |miss_mutants_top| replace:: to be measured
-.. |miss_mutants_corr| replace:: to be measured
-.. |miss_mutants_corr_control| replace:: to be measured
-.. |verdict_corr| replace:: to be measured
+.. |cap_data0_rise_slow| replace:: -0.091 / +0.177
+.. |cap_data0_rise_fast| replace:: -0.053 / +0.059
+.. |cap_data0_fall_slow| replace:: -0.023 / +0.262
+.. |cap_data0_fall_fast| replace:: -0.019 / +0.100
+.. |cap_data1_rise_slow| replace:: -0.079 / +0.186
+.. |cap_data1_rise_fast| replace:: -0.049 / +0.062
+.. |cap_data1_fall_slow| replace:: -0.012 / +0.270
+.. |cap_data1_fall_fast| replace:: -0.015 / +0.103
+.. |cap_data2_rise_slow| replace:: +0.011 / +0.271
+.. |cap_data2_rise_fast| replace:: -0.023 / +0.088
+.. |cap_data2_fall_slow| replace:: +0.093 / +0.369
+.. |cap_data2_fall_fast| replace:: +0.017 / +0.134
+.. |cap_data3_rise_slow| replace:: +0.040 / +0.299
+.. |cap_data3_rise_fast| replace:: -0.013 / +0.097
+.. |cap_data3_fall_slow| replace:: +0.107 / +0.382
+.. |cap_data3_fall_fast| replace:: +0.022 / +0.138
+.. |cap_frame_rise_slow| replace:: -0.011 / +0.248
+.. |cap_frame_rise_fast| replace:: -0.030 / +0.081
+.. |cap_frame_fall_slow| replace:: +0.054 / +0.330
+.. |cap_frame_fall_fast| replace:: +0.004 / +0.121
+.. |skew_rx_slow| replace:: 0.204 ns
+.. |skew_rx_fast| replace:: 0.094 ns
+.. |ins_corr0_slow| replace:: 3.304 ns
+.. |ins_corr0_fast| replace:: 1.438 ns
+.. |ins_corr1_slow| replace:: 3.302 ns
+.. |ins_corr1_fast| replace:: 1.437 ns
+.. |ins_corr2_slow| replace:: 3.399 ns
+.. |ins_corr2_fast| replace:: 1.504 ns
+.. |ins_corr3_slow| replace:: 3.381 ns
+.. |ins_corr3_fast| replace:: 1.492 ns
+.. |ins_top_slow| replace:: 3.680 ns
+.. |ins_top_fast| replace:: 1.676 ns
+.. |arrival_top_slow| replace:: 2.848 ns
+.. |arrival_top_fast| replace:: 1.226 ns
+.. |skew_core_slow| replace:: 1.149 ns
+.. |skew_core_fast| replace:: 0.597 ns
+.. |ir_corr_vdd| replace:: 0.073%
+.. |ir_corr_vss| replace:: 0.089%
+.. |ir_top_vdd| replace:: 0.228%
+.. |ir_top_vss| replace:: 0.302%
+.. |ir_sum_vdd| replace:: 0.301%
+.. |ir_sum_vss| replace:: 0.391%
+.. |power_top| replace:: 129.1 mW
+.. |power_corr| replace:: 22.8 mW
+.. |miss_setup_wns| replace:: -0.416 ns
+.. |miss_setup_endpoints| replace:: 87 of 8,496
+.. |miss_setup_tns| replace:: -14.44 ns
+.. |flat_setup_wns| replace:: (-0.416 ns, 94 endpoints, in the own flat timing report)
+.. |miss_clock_slew| replace:: 201.6 ps
+.. |miss_clock_slew_pins| replace:: 6 of 3,848
+.. |miss_cap| replace:: 324.2 fF (and 614.6 fF against 600 fF on a register)
+.. |miss_cap_pins| replace:: 2
+.. |miss_mutants_top| replace:: 24 of 30 (80%)
+.. |miss_mutants_corr| replace:: 24 of 30 (80%)
+.. |miss_mutants_corr_control| replace:: 12 of 20 (60%)
+.. |verdict_corr| replace:: OPEN (mutants)

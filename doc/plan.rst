@@ -569,17 +569,35 @@ Routed ECO
 ~~~~~~~~~~
 
 After detailed routing each level passes an ECO stage
-(``flow/scripts/eco.tcl``). It extracts the routed database as sign-off
-does, repairs slew, capacitance, setup and hold with small margins, and
-legalizes without the routing padding of the earlier stages. Every net with
-a new, moved or resized cell, or with other pins than before, loses its
-wires and is routed again, together with every net whose wire goes on after
-a point with an end extension. The router writes such points at macro and
-partition pins and cannot read them back (DRT-1010, non-orthogonal wire),
-which stopped the first ECO attempt.
+(``flow/scripts/eco.tcl``, settings in ``flow/LEVEL/eco_settings.tcl``). It
+extracts the routed database as sign-off does and then, in order: moves leaf
+clock buffers that stand more than 150 um from their registers to the
+registers' centre; delays, by a buffer a round, each clock leaf whose
+registers miss setup, by what they need plus 0.1 ns, no more than the setup
+slack after each register on the leaf and never past the latest register
+under the same clock root (useful skew); repairs slew and capacitance with
+20% margins, and buffers at the centre of its loads any net that the
+extraction still shows over a limit; repairs setup and hold (hold margin
+0.05 ns in the partition, to cover the 21 ps by which flat timing read its
+worst hold path below the partition alone, and 0.02 ns at the top). It
+legalizes with every unchanged cell locked and without the routing padding
+of the earlier stages. Every net with a new, moved or resized cell, or with
+other pins than before, loses its wires and is routed again, together with
+every net whose wire goes on after a point with an end extension. The
+router writes such points at macro and partition pins and cannot read them
+back (DRT-1010, non-orthogonal wire), which stopped the first ECO attempt;
+trials to keep those wires are recorded in runs/closure.rst.
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit 46ff8fb. From there on, an RTL change needs a
 reason from a report, a review or a failing test, named in its commit.
+One change followed: commit df977ea makes the cancellation unit's
+oscillator step a carry-select adder (two sums of the high byte beside the
+low byte), because the top's setup report after the tree stage put the
+worst path on ``u_cancel/theta_a``, -2.10 ns through a 16-bit ripple of 31
+single-strength cells. The function is unchanged, as 200,000 random operand
+pairs and both carry edges showed against the old sum; the model and the
+bench needed no change. The top's synthesis went from 24,439 to 24,444
+cells.

@@ -4,8 +4,8 @@ REPORT_THREADS := 4
 REPORT_STA := sta -threads $(REPORT_THREADS) -no_init -no_splash -exit
 REPORT_OPENROAD := openroad -no_init -exit -threads $(REPORT_THREADS)
 
-.PHONY: own-reports flat-timing clock-report capture-report sram-slack floorplan-report report-netlists
-.PHONY: own-reports-fault flat-timing-fault clock-report-fault capture-report-fault sram-slack-fault floorplan-report-fault
+.PHONY: own-reports flat-timing clock-report capture-report sram-slack floorplan-report report-netlists ir-sum
+.PHONY: own-reports-fault flat-timing-fault clock-report-fault capture-report-fault sram-slack-fault floorplan-report-fault ir-sum-fault
 .PHONY: FORCE
 FORCE:
 
@@ -99,9 +99,16 @@ floorplan-report: $(PLACEMENT_CHECKS)
 	  $(REPORT_OPENROAD) scripts/floorplan_report.tcl 2>&1 | tee $(REPORTS_BUILD)/floorplan-report/floorplan.log; \
 	  exit $${PIPESTATUS[0]}
 
+# The drop of both levels per rail, from their sign-off reports.
+IR_REPORTS := build/signoff/acq_corr/report.json build/signoff/acq_top/report.json
+
+ir-sum:
+	@mkdir -p $(REPORTS_BUILD)/ir-sum
+	$(PYTHON) scripts/ir_sum.py $(IR_REPORTS) $(REPORTS_BUILD)/ir-sum/ir_sum.txt
+
 own-reports:
 	@status=0; \
-	for target in flat-timing clock-report capture-report sram-slack floorplan-report; do \
+	for target in flat-timing clock-report capture-report sram-slack floorplan-report ir-sum; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
 	done; \
 	exit $$status
@@ -167,4 +174,15 @@ floorplan-report-fault: $(PLACEMENT_CHECKS)
 	grep -q "^channel between u_corr0 and u_corr1 .* FAIL$$" $(FAULT_BUILD)/floorplan.log
 	grep -q "^channel between u_corr2 and u_corr3 .* PASS$$" $(FAULT_BUILD)/floorplan.log
 
-own-reports-fault: flat-timing-fault clock-report-fault capture-report-fault sram-slack-fault floorplan-report-fault
+# A partition whose VDD drop is raised to 1.2% must fail its share and the
+# sum must still be judged.
+ir-sum-fault:
+	@mkdir -p $(FAULT_BUILD)
+	$(PYTHON) -c "import json, sys; r = json.load(open(sys.argv[1])); \
+	  [i.update(text='1.2 % (at most 1)') for i in r['checks']['ir']['items'] if i['name'] == 'drop/VDD']; \
+	  json.dump(r, open(sys.argv[2], 'w'))" build/signoff/acq_corr/report.json $(FAULT_BUILD)/ir_partition.json
+	! $(PYTHON) scripts/ir_sum.py $(FAULT_BUILD)/ir_partition.json build/signoff/acq_top/report.json $(FAULT_BUILD)/ir_sum.txt
+	grep -q "^VDD drop inside the partition .* FAIL$$" $(FAULT_BUILD)/ir_sum.txt
+	grep -q "^VDD drop, partition and top together .* PASS$$" $(FAULT_BUILD)/ir_sum.txt
+
+own-reports-fault: ir-sum-fault flat-timing-fault clock-report-fault capture-report-fault sram-slack-fault floorplan-report-fault

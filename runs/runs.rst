@@ -84,7 +84,7 @@ propagated clocks. Area is the core area of the level.
      - clean
      - 1,066,867
    * - `closure`_
-     - layout from the flow at f1e73f3, run on the tree of this record's commit
+     - layout from the flow at f1e73f3, run on the tree of 0dffb2b
      - ``acq_top``
      - routed with the first ECO stage, sign-off, whole run (runs/signoff_acq_top_closure.txt)
      - -0.416

@@ -11,84 +11,92 @@ residual banks, sequencer, cancellation unit and command decoder, six SRAM
 macros, and four copies of the hardened correlator partition `acq_corr`
 (nine code-phase lanes, a code memory and an energy memory each).
 
-![acq_top after routing, with the four partitions and six SRAMs](runs/acq_top_routed.png)
+![acq_top after routing, with the four partitions and six SRAMs (second layout)](runs/acq_top_routed.png)
 
 ![acq_corr after routing and fill](runs/acq_corr_routed.png)
 
-The design is **not signed off**. Both levels have been taken to GDS and
-through a whole `signoff run`. `acq_corr` ends SIGNOFF OPEN: every check
-passes but the mutant bars, which stand in signoff/pending. `acq_top` ended
-SIGNOFF FAIL on its first whole run; the misses that remain are listed below
-and in signoff/pending.
+The design is **not signed off**, and release 1.0 has not been made. Both
+levels have been taken to GDS and through a whole `signoff run` each:
+`acq_corr` ends SIGNOFF OPEN on its mutant bars alone; `acq_top` ends
+SIGNOFF FAIL, with setup, clock slew at the typical corner, capacitance,
+the mutant bar and `levels` open (and its verdict also lists grid, ir, drc
+and lvs, which pass but still had pending rows when that run was made;
+the rows are gone since). Every open item stands in signoff/pending.
 
 ## Targets
 
+Figures from one whole sign-off run of each level and the project's own
+reports on them: `acq_corr` on the tree of commit 53c6ca4
+(runs/signoff_acq_corr.txt), `acq_top` on the layout built by the flow at
+commit f1e73f3 and run on the tree of commit 0dffb2b
+(runs/signoff_acq_top_closure.txt); own reports in
+runs/own_reports_closure.txt. Figures of the top rest on the partition's
+Liberty abstract and typical-corner power and IR drop are estimates.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV | 8.333 ns | `acq_corr` setup +0.785 ns, hold +0.013 ns (sign-off); `acq_top` setup -1.272 ns on the cancellation NCO (`u_cancel/theta_a`), 274 endpoints, hold +0.002 ns | runs/signoff_acq_corr.txt, runs/signoff_acq_top_second.txt |
+| core clock, slow corner, 5% OCV | 8.333 ns | `acq_corr` setup +0.844 ns, hold +0.011 ns; `acq_top` setup -0.416 ns on 87 endpoints (sequencer winner registers), TNS -14.44 ns, hold +0.033 ns | sign-off |
+| flat timing over both levels | setup and hold at least 0 | setup -0.416 ns; hold -0.011 ns at the fast corner inside u_corr2 and u_corr3 | own report |
 | search pass | at most 2,080 cycles | 2,066.7 cycles (`FIGURE search_pass_cycles`) | bench `test=workload` |
 | cancellation pass | at most 2,080 cycles | 2,056 cycles (`FIGURE cancel_pass_cycles`) | bench `test=workload` |
 | decision path | at most 18 cycles | 12 cycles; an assertion holds 18 in every bench run | bench, every run |
-| cells per partition | about 17,000 (`LANES` 8 to 14) | 16,766 at `LANES = 9` | runs/lanes.rst |
-| top's own cells | about 14,000 (ceiling 28,000) | 24,439 at synthesis | runs/signoff_acq_top_first.txt |
-| partition utilization | 52% within two points, routed | 53.4% | runs/route.rst |
-| outline | 2:1 | 3,425.28 x 1,712.34 um | runs/placement.rst |
-| channels between partitions | at most 30 um | 29.76 um | runs/own_reports_first.txt |
-| `core_clk` insertion | 5.1 ns, slow with derate | 3.30 ns (partitions), 3.38 ns (top's own sinks) | runs/own_reports_first.txt |
-| `core_clk` skew | 0.8 ns, slow with derate | 0.828 ns over the chip, 0.503 ns inside each partition (share 0.2 ns) | runs/own_reports_first.txt |
-| `rx_fclk` skew | 0.5 ns | 0.280 ns | runs/own_reports_first.txt |
-| per-lane capture budget | within 0.6 ns either way | fast corner -0.21 to -0.37 ns; slow corner -0.51 to -0.84 ns, 13 of 20 figures outside | runs/own_reports_first.txt |
-| static IR drop | 2.5% per rail (1.0% partition, 1.5% top) | partition passes its 1.0%; top check fails with the grid faults below | runs/signoff_*.txt |
+| cells per partition | about 17,000 (`LANES` 8 to 14) | 16,766 at `LANES = 9` | sign-off, `acq_corr` |
+| top's own cells | ceiling 28,000 | 24,444 at synthesis | sign-off, `acq_top` |
+| partition utilization | 52% within two points, routed | 53.4% | own floorplan report |
+| outline | 2:1 | 3,425.28 x 1,712.34 um (2.0004) | own floorplan report |
+| channels between partitions | at most 30 um | 29.76 um | own floorplan report |
+| `core_clk` insertion | 5.1 ns, slow with derate | 3.30 to 3.40 ns (partitions), 3.68 ns (top's own sinks) | own clock report |
+| `core_clk` skew | 0.8 ns, slow with derate | 1.149 ns over the chip (no common path past the port); 0.295 ns inside each partition (share 0.2 ns); pin to partition pin 1.425 to 1.498 ns (share 1.4 ns) | own clock report |
+| `rx_fclk` skew | 0.5 ns | 0.204 ns | own clock report |
+| per-lane capture budget | within 0.6 ns either way | all 20 lane and edge figures within, at both corners (-0.091 to +0.382 ns) | own capture report |
+| static IR drop | 1.0% partition, 1.5% top, 2.5% per rail | partition 0.073% / 0.089%, top 0.228% / 0.302%, sums 0.301% / 0.391% (VDD / VSS) | sign-off, own sum |
+| DRC, LVS, grid | clean | clean at both levels | sign-off |
+| power, bench workload | -- | 129.1 mW (top, each partition counted at 22.8 mW) | sign-off |
 | scan | every chain shifts in mode `shift` | partition 2 chains (1,260 and 1,261 flops) pass on the routed netlist; top 8 chains pass on the stitched netlist | `make scan-shift` |
 | coverage | 90% of lines and branches | top 99.55% lines, 97.24% branches; partition 100% and 96.82% | CI |
-| sign-off | SIGNOFF PASS at both levels | `acq_corr` OPEN (mutants); `acq_top` FAIL | runs/signoff_*.txt |
-
-Figures of the partition come from its whole run on commit 331ca89's
-tree; those of the top from its first whole run, whose layout came from the
-flow at commit 56b719c. The own reports read both runs' netlists and
-parasitics. The typical-corner figures of the own reports are not judged.
+| mutants | 85% (control 70%) | `acq_top` 24 of 30, control 17 of 20; `acq_corr` 24 of 30, control 12 of 20 | sign-off |
+| sign-off | SIGNOFF PASS at both levels | `acq_corr` OPEN (mutants); `acq_top` FAIL | sign-off |
 
 ## What is closed and what is open
 
 Closed: the specification (doc/interface.rst, doc/plan.rst), the review
 table (doc/design_review.rst), the bit-accurate reference model and its
-generated cases, the full RTL of both levels, the self-checking bench with
-its twelve runs (passing from random and all-ones register starts as well),
-the four-state reset simulation, constraints for `func` and `shift` at both
-levels, and the flow from RTL to GDS at both levels: scan stitching with
-lockup and synchronizer rules, clock trees with the SRAMs on their output
-registers' leaves, the receiver's capture branch and the partition padding,
-routing, antenna repair, fill and streaming. The partition is clean in
-every layout, timing and logic check of the sign-off.
+generated cases, the full RTL of both levels, the self-checking bench
+(passing from random and all-ones register starts as well), the four-state
+reset simulation, constraints for `func` and `shift` at both levels, and
+the flow from RTL to GDS at both levels: scan stitching with lockup and
+synchronizer rules, clock trees with gate hoisting, wide-net splitting and
+partition leaf balancing, the power grid, routing, a routed ECO stage,
+antenna repair, fill and streaming. The partition is clean in every layout,
+timing and logic check of the sign-off. The top's power grid, IR drop, LVS
+and DRC are clean, and its per-lane capture budget, `rx_fclk` skew, SRAM
+reads and floorplan pass the own reports.
 
-Open at the top. Its first whole run (runs/signoff_acq_top_first.txt)
-ended SIGNOFF FAIL. The flow was mended since (multiplexer orientation,
-chain ends, capture cells' supplies, repair margins, shift-mode hold
-exceptions, the merged Gray bit), and the rebuilt layout was run through
-the checks that had failed, except DRC (runs/signoff_acq_top_second.txt).
-Crossings and routing pass there; what stays open, each with a row in
-signoff/pending:
+Open, each with a row in signoff/pending or a line in
+runs/closure.rst:
 
-- setup at the slow corner, -1.272 ns on 274 endpoints: the cancellation
-  unit's NCO accumulator, a 16-bit ripple of small cells whose delay nearly
-  doubles from placement to the tree stage as hold buffers crowd the centre
-  corridor;
-- the VSS grid is in pieces (fill cells at the band's west end, and the
-  north partitions' VSS pins), so grid, ir and lvs fail on VSS;
-- clock pin slew at the typical corner (235 ps) on 12 pins of the capture
-  banks' gated clock, and capacitance up to 329.5 fF on three command
-  decoder registers;
-- DRC, last run on the first layout, where the receiver clock multiplexer
-  stood against its row's orientation;
-- the core clock's skew (0.828 ns) and the per-lane capture budget at the
-  slow corner, from the own reports on the first run;
-- the mutant bars of both levels and the top's `levels` check, which waits
-  for the partition's PASS.
+- setup at the top, -0.416 ns, where the sequencer's winner registers are
+  clocked 0.26 to 0.45 ns before the register that feeds them;
+- clock pin slew at the typical corner (201.6 ps on six capture-bank
+  registers) and capacitance and slew a few percent over on three nets;
+- the mutant bars of both levels, after three added tests each, and the
+  top's `levels` check, which waits for the partition's PASS;
+- in the own reports: the `core_clk` skew over the chip and its shares,
+  and a hold miss of 11 ps inside the partitions in flat timing.
+
+The routed ECO stage of commit a4d725b mends the first two at their causes
+(useful skew at capture leaves, leaf clock buffers moved to their
+registers, nets buffered by their extracted load) and the partition now
+keeps 0.05 ns of hold; the top's run with it had not reached sign-off when
+these figures were written (runs/closure.rst, closure run 4).
 
 ## RTL freeze
 
-The RTL is frozen at commit 46ff8fb, its last change. From here on, an RTL change needs a
-reason from a report, a review or a failing test, named in its commit.
+The RTL is frozen at commit 46ff8fb. From there on, an RTL change needs a
+reason from a report, a review or a failing test, named in its commit. One
+change followed: commit df977ea, a carry-select oscillator step in the
+cancellation unit, for a -2.10 ns setup path in the top's tree-stage report
+(same function, doc/plan.rst, RTL freeze).
 
 ## Tools
 
@@ -116,7 +124,13 @@ checkout, runs `signoff run` on `acq_corr` and then `acq_top`, and then
 the project's own reports (`make own-reports`: flat timing across the
 hierarchy in both modes and corners, `core_clk` insertion and skew per
 instance, `rx_fclk` skew, the per-lane capture report, the slack of every
-SRAM read, utilization, channels, pin sides and layers, each with a fault
-target) and the scan shift simulation of every chain at both levels
+SRAM read, utilization, channels, pin sides and layers, the static IR drop
+of both levels per rail, each with a fault target) and the scan shift
+simulation of every chain at both levels
 (`make scan-shift`). The checks that `signoff` makes are its own; the
 project's reports measure only what it does not.
+
+`make views` copies the hand-off views of both levels into build/handoff:
+GDS, LEF, Liberty at the slow, typical and fast corners (mode `func`, from
+the routed design and its parasitics, one session a corner), the netlist,
+SPEF for each corner and the SDC of both modes, with a manifest.
