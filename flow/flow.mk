@@ -181,16 +181,17 @@ views: $(CORR_BUILD)/6_final.gds $(TOP_BUILD)/6_final.gds $(CORR_VIEW_FILES) $(T
 	  for corner in slow fast; do cp $(FLOW_BUILD)/$$level/6_final_$$corner.spef $$out/$${level}_$$corner.spef; done; \
 	  for mode in func shift; do cp constraints/$${level}_$$mode.sdc $$out/; done; \
 	  ( cd $$out && for file in *; do \
+	      corner=$${file%.*}; corner=$${corner##*_}; \
 	      case $$file in \
 	        *.gds) what="layout, streamed with the kit's cells and macros" ;; \
 	        *.lef) what="abstract: outline, pins, obstructions" ;; \
-	        *.lib) what="timing model, mode func, corner $${file##*_}" ;; \
+	        *.lib) what="timing model, mode func, corner $$corner" ;; \
 	        *.v) what="routed netlist" ;; \
-	        *.spef) what="extracted parasitics, corner $${file##*_}" ;; \
-	        *.sdc) what="constraints" ;; \
+	        *.spef) what="extracted parasitics, corner $$corner" ;; \
+	        *.sdc) what="constraints, mode $$corner" ;; \
 	      esac; \
 	      echo "$$(sha256sum $$file | cut -d ' ' -f 1)  $$file  $$what"; \
-	    done > MANIFEST.txt ); \
+	    done > ../$$level.manifest && mv ../$$level.manifest MANIFEST.txt ); \
 	  echo "$$level: $$(ls $$out | wc -l) files in $$out"; \
 	done
 
