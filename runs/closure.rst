@@ -246,8 +246,63 @@ Fixes in the ECO stage (``flow/scripts/eco.tcl``):
   repair in place of 1,668 with free legalization (trials on the same
   routed database).
 
-At this record's commit the top's run of this stage was still routing; its
-figures follow in a later record.
+Run 4 applied this stage (commit a4d725b) to the closure layout's routed
+database (``5_drt`` of the flow at f1e73f3). Its own lines::
+
+  clock buffers moved to their loads: 12
+  capture leaves delayed with 134 buffers
+  residual electrical: u_capture_banks/net13618, 1 loads, buffer at 1824.027 841.26
+  [INFO RSZ-0032] Inserted 37 hold buffers.
+  cells locked during legalization: 32190
+  nets touched by the repair: 363, with extended paths as well: 2147
+
+.. list-table::
+   :header-rows: 1
+
+   * - top, flow's figures with sign-off's extraction
+     - first ECO (closure layout)
+     - run 4
+   * - ECO stage time
+     - 11,775 s
+     - 3,023 s (detailed routing 45 min)
+   * - violations after the router's first pass
+     - 17,146
+     - 10,433
+   * - setup WNS / TNS, slow (ns)
+     - -0.416 / -14.34
+     - -0.086 / -0.43
+   * - hold WNS slow / fast (ns)
+     - +0.116 / +0.033
+     - -0.123 / -0.074
+   * - electrical (flow's report)
+     - 3 slew, 2 capacitance, 2 fanout
+     - 1 capacitance (310 fF), 2 fanout
+
+Sign-off's whole run of run 4's layout (not recorded in runs/signoff.csv;
+runs/signoff_acq_top_run4.txt) passed grid, IR drop, LVS and DRC again and
+read::
+
+  fail setup/func/slow_1p08V_125C: -0.085809 ns (at least 0), u_sequencer/report_energy[30]$_DFFE_PN0P_/Q to u_sequencer/winner_nbr_hi[2]$_DFFE_PN0P_/D; 15 of 8496 endpoints miss, by 0.6144 ns in all
+  fail hold/func/fast_1p32V_m40C: -0.073583 ns (at least 0), u_sequencer/winner_nbr_hi[9]$_DFFE_PN0P_/Q to u_sequencer/winner_nbr_hi[15]$_DFFE_PN0P_/SCD; 18 of 8483 endpoints miss, by 0.4048 ns in all
+  fail port_skew/func/slow_1p08V_125C/core_clk: 0.55333 ns (at most 0.5), u_cmd_decoder/packet_word0[23]$_DFFE_PN0P_/CLK at 3.428, mean 2.875; 6 of 211 port registers over
+  fail slew/func/typ_1p20V_25C: 162.34 ps (at most 150), u_cmd_decoder/stream_left[3]$_DFFE_PN0P_/CLK; 11 of 3848 pins over
+  fail capacitance/func/slow_1p08V_125C: 1 pins over; worst fanout15836/X 311.9 fF (at most 300)
+  fail fanout/func/slow_1p08V_125C: 1 pins over; worst load_slew15838/X 38 (at most 8)
+
+The capture banks' clock slew is gone, and so are the old capacitance and
+slew misses. What is new comes from the stage itself: leaf delays reached
+command decoder port registers, whose arrival the port budget bounds, and
+on leaves where a ``buf_2`` drives a long wire the clock slew at the typical
+corner rose to 162 ps; the repair's own slew buffer ``load_slew15838``
+drives 38 loads. The leaf delay must leave port registers alone and use a
+stronger cell; that is not yet done.
+
+Setup now misses on 15 endpoints, the winner registers' last few and the
+capture banks' drop counter. The hold misses (18 endpoints) are scan paths
+into registers whose leaves the stage delayed: the repair judged them
+before routing, without the new leaf nets' wire, which made the delay
+larger than it estimated. A second pass of the same stage on run 4's
+database (run 5) repairs them on the extracted wires.
 
 The nets with extended paths are still routed again whole. Four trials to
 keep them failed and were dropped; their scripts are not in the flow:
