@@ -531,9 +531,10 @@ as the project's own reports do.
 Open misses
 -----------
 
-The block is not signed off. These items are open on the closure runs; the
-figures of the top rest on the partition's Liberty abstract and are
-estimates in that respect. Grid, IR drop, LVS and DRC pass at both levels.
+The block is not signed off. These items are open on the runs named below
+(run 5 for the top); the figures of the top rest on the partition's
+Liberty abstract and are estimates in that respect. Grid, IR drop, LVS,
+DRC and the electrical limits pass at both levels.
 
 .. list-table::
    :header-rows: 1
@@ -546,24 +547,23 @@ estimates in that respect. Grid, IR drop, LVS and DRC pass at both levels.
    * - slack
      - ``acq_top``
      - setup in ``func`` at the slow corner, from
-       ``u_sequencer/report_energy`` into the sequencer's winner registers,
-       whose clock leaves come 0.26 to 0.45 ns early
+       ``u_sequencer/report_energy`` into the sequencer's winner registers
      - |miss_setup_wns| (estimate) on |miss_setup_endpoints| endpoints,
        |miss_setup_tns| in all (estimate); flat over both levels
        |flat_setup_wns|
      - 0 ns
+   * - slack
+     - ``acq_top``
+     - hold at the fast corner on scan paths into winner registers whose
+       clock leaves the routed ECO delayed
+     - |miss_hold| on 3 endpoints
+     - 0 ns
    * - clocks
      - ``acq_top``
-     - clock pin slew at the typical corner on six capture-bank registers
-       behind a leaf buffer 1.09 mm away
-     - |miss_clock_slew| on |miss_clock_slew_pins| pins
-     - 150 ps
-   * - electrical
-     - ``acq_top``
-     - capacitance on a capture-bank buffer and a broadcast register, and
-       slew 8 ps over at a sequencer gate and two partition-pin diodes
-     - |miss_cap| on |miss_cap_pins| pins
-     - 300 fF
+     - port skew of command decoder input registers, and clock pin slew at
+       the typical corner, both on leaves that the routed ECO delayed
+     - |miss_port_skew|; |miss_clock_slew| on |miss_clock_slew_pins| pins
+     - 0.5 ns; 150 ps
    * - mutants
      - ``acq_top``
      - mutants caught by the bench (control logic passes)
@@ -579,85 +579,77 @@ estimates in that respect. Grid, IR drop, LVS and DRC pass at both levels.
      - the top waits for the partition's own sign-off
      - partition verdict |verdict_corr|
      - PASS
-   * - own report: flat hold
-     - both
-     - hold at the fast corner on the scan path into the energy memory's
-       output register inside u_corr2 and u_corr3, 21 ps worse than the
-       partition alone
-     - -0.011 ns on 4 endpoints
-     - 0 ns
    * - own report: ``core_clk``
      - both
-     - skew over the chip at the slow corner with derate, with the pin to
-       partition pin (1.425 to 1.498 ns, share 1.4) and the skew inside
-       each partition (0.295 ns, share 0.2) over their shares
+     - skew over the chip at the slow corner with derate; the pin to
+       partition pin and the skew inside each partition are over their
+       shares (1.4 ns and 0.2 ns), and the top's own sinks reach past the
+       partitions' range
      - |skew_core_slow|
      - 0.8 ns
 
-The routed ECO stage now mends the first three at their causes (useful skew
-at the winner registers' leaves, leaf clock buffers moved to their
-registers, nets buffered by their extracted load), and the partition keeps
-0.05 ns of hold; none of that has been through sign-off yet.
+The leaf delays of the routed ECO brought setup from -0.416 ns to the
+figure above, and cost the hold, port skew, clock slew and chip skew
+misses; runs/closure.rst (run 5) says what has to change.
 
 .. Measured figures. They come from the closure runs, not yet from a release
    run: sign-off's whole run of the partition on the tree of 53c6ca4, its
-   whole run of the top on the layout from the flow at f1e73f3
-   (runs/signoff_acq_top_closure.txt), and the own reports on both
-   (runs/own_reports_closure.txt).
+   whole run of the top on run 5's layout (runs/signoff_acq_top_run5.txt),
+   and the own reports on both (runs/own_reports_run5.txt).
 
-.. |cap_data0_rise_slow| replace:: -0.091 / +0.177
-.. |cap_data0_rise_fast| replace:: -0.053 / +0.059
-.. |cap_data0_fall_slow| replace:: -0.023 / +0.262
-.. |cap_data0_fall_fast| replace:: -0.019 / +0.100
-.. |cap_data1_rise_slow| replace:: -0.079 / +0.186
-.. |cap_data1_rise_fast| replace:: -0.049 / +0.062
-.. |cap_data1_fall_slow| replace:: -0.012 / +0.270
-.. |cap_data1_fall_fast| replace:: -0.015 / +0.103
-.. |cap_data2_rise_slow| replace:: +0.011 / +0.271
-.. |cap_data2_rise_fast| replace:: -0.023 / +0.088
-.. |cap_data2_fall_slow| replace:: +0.093 / +0.369
-.. |cap_data2_fall_fast| replace:: +0.017 / +0.134
-.. |cap_data3_rise_slow| replace:: +0.040 / +0.299
-.. |cap_data3_rise_fast| replace:: -0.013 / +0.097
-.. |cap_data3_fall_slow| replace:: +0.107 / +0.382
-.. |cap_data3_fall_fast| replace:: +0.022 / +0.138
-.. |cap_frame_rise_slow| replace:: -0.011 / +0.248
-.. |cap_frame_rise_fast| replace:: -0.030 / +0.081
-.. |cap_frame_fall_slow| replace:: +0.054 / +0.330
-.. |cap_frame_fall_fast| replace:: +0.004 / +0.121
-.. |skew_rx_slow| replace:: 0.204 ns
-.. |skew_rx_fast| replace:: 0.094 ns
-.. |ins_corr0_slow| replace:: 3.304 ns
-.. |ins_corr0_fast| replace:: 1.438 ns
-.. |ins_corr1_slow| replace:: 3.302 ns
-.. |ins_corr1_fast| replace:: 1.437 ns
-.. |ins_corr2_slow| replace:: 3.399 ns
-.. |ins_corr2_fast| replace:: 1.504 ns
-.. |ins_corr3_slow| replace:: 3.381 ns
-.. |ins_corr3_fast| replace:: 1.492 ns
-.. |ins_top_slow| replace:: 3.680 ns
-.. |ins_top_fast| replace:: 1.676 ns
-.. |arrival_top_slow| replace:: 2.848 ns
-.. |arrival_top_fast| replace:: 1.226 ns
-.. |skew_core_slow| replace:: 1.149 ns
-.. |skew_core_fast| replace:: 0.597 ns
+.. |cap_data0_rise_slow| replace:: -0.095 / +0.173
+.. |cap_data0_rise_fast| replace:: -0.054 / +0.058
+.. |cap_data0_fall_slow| replace:: -0.028 / +0.258
+.. |cap_data0_fall_fast| replace:: -0.021 / +0.099
+.. |cap_data1_rise_slow| replace:: -0.079 / +0.187
+.. |cap_data1_rise_fast| replace:: -0.049 / +0.063
+.. |cap_data1_fall_slow| replace:: -0.012 / +0.271
+.. |cap_data1_fall_fast| replace:: -0.016 / +0.104
+.. |cap_data2_rise_slow| replace:: +0.002 / +0.262
+.. |cap_data2_rise_fast| replace:: -0.026 / +0.086
+.. |cap_data2_fall_slow| replace:: +0.082 / +0.360
+.. |cap_data2_fall_fast| replace:: +0.013 / +0.131
+.. |cap_data3_rise_slow| replace:: +0.044 / +0.304
+.. |cap_data3_rise_fast| replace:: -0.011 / +0.099
+.. |cap_data3_fall_slow| replace:: +0.109 / +0.386
+.. |cap_data3_fall_fast| replace:: +0.022 / +0.139
+.. |cap_frame_rise_slow| replace:: -0.015 / +0.245
+.. |cap_frame_rise_fast| replace:: -0.031 / +0.080
+.. |cap_frame_fall_slow| replace:: +0.049 / +0.327
+.. |cap_frame_fall_fast| replace:: +0.002 / +0.120
+.. |skew_rx_slow| replace:: 0.208 ns
+.. |skew_rx_fast| replace:: 0.096 ns
+.. |ins_corr0_slow| replace:: 3.303 ns
+.. |ins_corr0_fast| replace:: 1.434 ns
+.. |ins_corr1_slow| replace:: 3.299 ns
+.. |ins_corr1_fast| replace:: 1.431 ns
+.. |ins_corr2_slow| replace:: 3.338 ns
+.. |ins_corr2_fast| replace:: 1.459 ns
+.. |ins_corr3_slow| replace:: 3.331 ns
+.. |ins_corr3_fast| replace:: 1.454 ns
+.. |ins_top_slow| replace:: 3.930 ns
+.. |ins_top_fast| replace:: 1.636 ns
+.. |arrival_top_slow| replace:: 2.884 ns
+.. |arrival_top_fast| replace:: 1.240 ns
+.. |skew_core_slow| replace:: 1.402 ns
+.. |skew_core_fast| replace:: 0.559 ns
 .. |ir_corr_vdd| replace:: 0.073%
 .. |ir_corr_vss| replace:: 0.089%
-.. |ir_top_vdd| replace:: 0.228%
-.. |ir_top_vss| replace:: 0.302%
-.. |ir_sum_vdd| replace:: 0.301%
-.. |ir_sum_vss| replace:: 0.391%
-.. |power_top| replace:: 129.1 mW
+.. |ir_top_vdd| replace:: 0.226%
+.. |ir_top_vss| replace:: 0.307%
+.. |ir_sum_vdd| replace:: 0.299%
+.. |ir_sum_vss| replace:: 0.397%
+.. |power_top| replace:: 129.7 mW
 .. |power_corr| replace:: 22.8 mW
-.. |miss_setup_wns| replace:: -0.416 ns
-.. |miss_setup_endpoints| replace:: 87 of 8,496
-.. |miss_setup_tns| replace:: -14.44 ns
-.. |flat_setup_wns| replace:: (-0.416 ns, 94 endpoints, in the own flat timing report)
-.. |miss_clock_slew| replace:: 201.6 ps
-.. |miss_clock_slew_pins| replace:: 6 of 3,848
-.. |miss_cap| replace:: 324.2 fF (and 614.6 fF against 600 fF on a register)
-.. |miss_cap_pins| replace:: 2
+.. |miss_setup_wns| replace:: -0.080 ns
+.. |miss_setup_endpoints| replace:: 15 of 8,496
+.. |miss_setup_tns| replace:: -0.46 ns
+.. |flat_setup_wns| replace:: (-0.078 ns in the own flat timing report)
+.. |miss_clock_slew| replace:: 171 ps
+.. |miss_clock_slew_pins| replace:: 21 of 3,848
 .. |miss_mutants_top| replace:: 24 of 30 (80%)
 .. |miss_mutants_corr| replace:: 24 of 30 (80%)
 .. |miss_mutants_corr_control| replace:: 12 of 20 (60%)
 .. |verdict_corr| replace:: OPEN (mutants)
+.. |miss_hold| replace:: -0.053 ns
+.. |miss_port_skew| replace:: 0.544 ns (6 of 211 registers)

@@ -103,7 +103,8 @@ $(eval $(call STAGE,acq_corr,4_cts,flow/scripts/cts.tcl,$(CORR_BUILD)/4_stitch.o
 $(eval $(call STAGE,acq_corr,5_grt,flow/scripts/global_route.tcl,$(CORR_BUILD)/4_cts.odb))
 $(eval $(call STAGE,acq_corr,5_drt,flow/scripts/detail_route.tcl,$(CORR_BUILD)/5_grt.odb))
 $(eval $(call STAGE,acq_corr,5_eco,flow/scripts/eco.tcl,$(CORR_BUILD)/5_drt.odb,flow/scripts/extract.tcl flow/scripts/clock_roots.tcl flow/acq_corr/eco_settings.tcl))
-$(eval $(call STAGE,acq_corr,6_final,flow/scripts/final.tcl,$(CORR_BUILD)/5_eco.odb))
+$(eval $(call STAGE,acq_corr,5_eco2,flow/scripts/eco2.tcl,$(CORR_BUILD)/5_eco.odb,flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/clock_roots.tcl flow/acq_corr/eco_settings.tcl))
+$(eval $(call STAGE,acq_corr,6_final,flow/scripts/final.tcl,$(CORR_BUILD)/5_eco2.odb))
 $(eval $(call GDS,acq_corr,$(SRAM_GDS)))
 
 CORR_VIEW_FILES := $(CORR_VIEWS)/acq_corr.lef $(foreach corner,slow typ fast,$(CORR_VIEWS)/acq_corr_$(corner).lib \
@@ -120,7 +121,8 @@ $(eval $(call STAGE,acq_top,4_cts,flow/acq_top/cts.tcl,$(TOP_BUILD)/4_stitch.odb
 $(eval $(call STAGE,acq_top,5_grt,flow/scripts/global_route.tcl,$(TOP_BUILD)/4_cts.odb))
 $(eval $(call STAGE,acq_top,5_drt,flow/scripts/detail_route.tcl,$(TOP_BUILD)/5_grt.odb))
 $(eval $(call STAGE,acq_top,5_eco,flow/scripts/eco.tcl,$(TOP_BUILD)/5_drt.odb,flow/scripts/extract.tcl flow/scripts/clock_roots.tcl flow/acq_top/eco_settings.tcl))
-$(eval $(call STAGE,acq_top,6_final,flow/scripts/final.tcl,$(TOP_BUILD)/5_eco.odb))
+$(eval $(call STAGE,acq_top,5_eco2,flow/scripts/eco2.tcl,$(TOP_BUILD)/5_eco.odb,flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/clock_roots.tcl flow/acq_top/eco_settings.tcl))
+$(eval $(call STAGE,acq_top,6_final,flow/scripts/final.tcl,$(TOP_BUILD)/5_eco2.odb))
 $(eval $(call GDS,acq_top,$(SRAM_GDS) $(CORR_BUILD)/6_final.gds,$(CORR_VIEWS)/acq_corr.lef))
 
 # PARTITION VIEWS

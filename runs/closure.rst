@@ -375,3 +375,51 @@ says so and goes on; its fault target still fails as it should.
      - all 20 lane and edge figures within 0.6 ns at both corners
    * - SRAM reads, floorplan
      - pass (partition utilization 53.4%, channels 29.76 um, outline 2.0004)
+
+Run 5: a second pass of the ECO stage
+-------------------------------------
+
+Run 5 applied the same stage (commit a4d725b) again, to run 4's routed
+database. Its own lines::
+
+  clock buffers moved to their loads: 5
+  capture leaves delayed with 26 buffers
+  [INFO RSZ-0038] Inserted 14 buffers in 15 nets.
+  residual electrical: net15835, 2 loads, buffer at 1697.595 716.869
+  [INFO RSZ-0032] Inserted 44 hold buffers.
+  nets touched by the repair: 163, with extended paths as well: 1955
+
+It took 2,918 s (detailed routing 43 min, 9,390 violations after the first
+pass). The flow's final report read setup -0.080 ns (TNS -0.47 ns, 15
+endpoints), hold -0.044 ns slow and -0.053 ns fast (3 endpoints), and no
+slew, capacitance or fanout miss. The hold misses left are again on
+registers whose leaves this pass delayed.
+
+Sign-off's whole run of run 5's layout, recorded in runs/signoff.csv
+(runs/signoff_acq_top_run5.txt), passes electrical now, with grid, IR drop,
+LVS and DRC, and reads::
+
+  fail setup/func/slow_1p08V_125C: -0.079529 ns (at least 0), u_sequencer/report_energy[157]$_DFFE_PN0P_/Q to u_sequencer/winner_q[4]$_DFFE_PN0P_/D; 15 of 8496 endpoints miss, by 0.464 ns in all
+  fail hold/func/fast_1p32V_m40C: -0.05262 ns (at least 0), u_sequencer/winner_freq[8]$_DFFE_PN0P_/Q to u_sequencer/winner_nbr_hi[14]$_DFFE_PN0P_/SCD; 3 of 8483 endpoints miss, by 0.0621 ns in all
+  fail port_skew/func/slow_1p08V_125C/core_clk: 0.54415 ns (at most 0.5), u_cmd_decoder/packet_word0[23]$_DFFE_PN0P_/CLK at 3.428, mean 2.884; 6 of 211 port registers over
+  fail slew/func/typ_1p20V_25C: 171.02 ps (at most 150), u_cmd_decoder/packet_word2[18]$_DFFE_PN0P_/CLK; 21 of 3848 pins over
+
+The own reports on it (runs/own_reports_run5.txt) show the price of the
+leaf delays: the top's own sinks now reach 0.592 ns past the partitions'
+range (0.25 ns allowed) and the ``core_clk`` skew over the chip at the slow
+corner with derate is 1.402 ns (1.149 ns on the closure layout, limit
+0.8 ns). Flat hold is -0.053 ns at the fast corner, on the same scan path as
+sign-off's, and the partition's own path into
+``u_energy/u_memory/read_data[61]`` reads -0.005 ns in u_corr2 (this
+layout's partitions are still the closure layout's, built before the 0.05 ns
+hold margin). The leaf delay needs three changes before it is used again:
+it must leave port registers alone, use a stronger cell than ``buf_2``, and
+judge the latest arrival with the routed leaf's wire, or be replaced by
+balancing the top's tree as a whole, which the chip skew needs anyway.
+
+The flow now runs the ECO stage twice (``5_eco`` and ``5_eco2``,
+``flow/scripts/eco2.tcl``), as run 5 did by hand. A trial of the second
+pass on a fresh partition build routed 456 nets again and left setup
++0.846 ns and hold +0.046 ns at the fast corner; it first stopped on a pin
+name with a bus index behind a hierarchical instance name, which the
+residual repair now resolves through the database.

@@ -94,6 +94,27 @@ propagated clocks. Area is the core area of the level.
      - clean
      - 5,753,500
 
+   * - `closure`_ run 4
+     - a4d725b (ECO stage) on the closure layout
+     - ``acq_top``
+     - routed ECO, sign-off, whole run, not recorded (runs/signoff_acq_top_run4.txt)
+     - -0.086
+     - -0.61
+     - -0.123 / -0.074
+     - 0
+     - clean
+     - 5,753,500
+   * - `closure`_ run 5
+     - a4d725b (ECO stage, second pass) on run 4
+     - ``acq_top``
+     - routed ECO, sign-off, whole run, recorded (runs/signoff_acq_top_run5.txt)
+     - -0.080
+     - -0.46
+     - -0.044 / -0.053
+     - 0
+     - clean
+     - 5,753,500
+
 .. _lanes: lanes.rst
 .. _route: route.rst
 .. _placement: placement.rst

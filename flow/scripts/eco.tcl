@@ -4,8 +4,14 @@ source flow/scripts/clock_roots.tcl
 source flow/$level/eco_settings.tcl
 # Port budgets count from the built tree's mean arrival.
 set ::clock_tree_built 1
+# The first pass reads the routed database; a second pass reads the first
+# pass's (flow/scripts/eco2.tcl).
+if {![info exists ::eco_from]} {
+  set ::eco_from 5_drt
+  set ::eco_to 5_eco
+}
 
-load_stage 5_drt
+load_stage $::eco_from
 set block [ord::get_db_block]
 
 # PARASITICS
@@ -20,8 +26,8 @@ proc read_extracted {stage} {
     read_spef -corner $corner $build/${stage}_$corner.spef
   }
 }
-read_extracted 5_drt
-write_reports 5_eco_before
+read_extracted $::eco_from
+write_reports ${::eco_to}_before
 
 # SNAPSHOT
 # Each net's pins and each cell's master and place, to find what the repair
@@ -85,10 +91,22 @@ proc violating_pins {} {
 
 proc repair_residual_electrical {cell} {
   set nets [dict create]
+  set block [ord::get_db_block]
   foreach name [violating_pins] {
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-    if {[llength $pin] != 1} { error "residual electrical: no single pin $name" }
-    set net [[sta::sta_to_db_pin $pin] getNet]
+    # The report prints names without the database's escapes of brackets
+    # in instance names; the pin's own name keeps its bus index as it is.
+    set slash [string last / $name]
+    set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]]
+    set net NULL
+    if {$slash > 0 && $inst ne "NULL"} {
+      set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL"} { error "residual electrical: no pin $name" }
+      set net [$iterm getNet]
+    } elseif {[$block findBTerm $name] ne "NULL"} {
+      set net [[$block findBTerm $name] getNet]
+    } else {
+      error "residual electrical: no pin $name"
+    }
     if {$net ne "NULL"} { dict set nets [$net getName] $net }
   }
   set count 0
@@ -179,17 +197,17 @@ global_route -end_incremental
 # DETAILED ROUTING
 if {[dict size $touched]} {
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-  detailed_route -output_drc $build/reports/5_eco.drc.rpt -droute_end_iter 64 -verbose 1
-  check_antennas -report_file $build/reports/5_eco.antenna.rpt
+  detailed_route -output_drc $build/reports/$::eco_to.drc.rpt -droute_end_iter 64 -verbose 1
+  check_antennas -report_file $build/reports/$::eco_to.antenna.rpt
   for {set round 0} {$round < 3 && [ant::antenna_violation_count] > 0} {incr round} {
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
     check_placement
     global_connect
-    detailed_route -output_drc $build/reports/5_eco.drc.rpt -droute_end_iter 64 -verbose 1
-    check_antennas -report_file $build/reports/5_eco.antenna.rpt
+    detailed_route -output_drc $build/reports/$::eco_to.drc.rpt -droute_end_iter 64 -verbose 1
+    check_antennas -report_file $build/reports/$::eco_to.antenna.rpt
   }
 }
 
-save_stage 5_eco
-read_extracted 5_eco
-write_reports 5_eco
+save_stage $::eco_to
+read_extracted $::eco_to
+write_reports $::eco_to

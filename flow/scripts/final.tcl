@@ -2,7 +2,7 @@ source flow/scripts/common.tcl
 source flow/scripts/reports.tcl
 # Port budgets count from the built tree's mean arrival.
 set ::clock_tree_built 1
-load_stage 5_eco
+load_stage 5_eco2
 
 # FILL
 # Fill cells alone, since decap cells break Metal1 spacing beside some cells.

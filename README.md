@@ -11,32 +11,33 @@ residual banks, sequencer, cancellation unit and command decoder, six SRAM
 macros, and four copies of the hardened correlator partition `acq_corr`
 (nine code-phase lanes, a code memory and an energy memory each).
 
-![acq_top after routing, with the four partitions and six SRAMs (second layout)](runs/acq_top_routed.png)
+![acq_top after routing, with the four partitions and six SRAMs (run 4 layout)](runs/acq_top_routed.png)
 
 ![acq_corr after routing and fill](runs/acq_corr_routed.png)
 
 The design is **not signed off**, and release 1.0 has not been made. Both
 levels have been taken to GDS and through a whole `signoff run` each:
 `acq_corr` ends SIGNOFF OPEN on its mutant bars alone; `acq_top` ends
-SIGNOFF FAIL, with setup, clock slew at the typical corner, capacitance,
-the mutant bar and `levels` open (and its verdict also lists grid, ir, drc
-and lvs, which pass but still had pending rows when that run was made;
-the rows are gone since). Every open item stands in signoff/pending.
+SIGNOFF FAIL with setup, hold, clocks, the mutant bar and `levels` open
+(the verdict's fail comes from a pending row left for a check that now
+passes, removed since). Every open item stands in signoff/pending.
 
 ## Targets
 
 Figures from one whole sign-off run of each level and the project's own
 reports on them: `acq_corr` on the tree of commit 53c6ca4
-(runs/signoff_acq_corr.txt), `acq_top` on the layout built by the flow at
-commit f1e73f3 and run on the tree of commit 0dffb2b
-(runs/signoff_acq_top_closure.txt); own reports in
-runs/own_reports_closure.txt. Figures of the top rest on the partition's
-Liberty abstract and typical-corner power and IR drop are estimates.
+(runs/signoff_acq_corr.txt); `acq_top` on run 5's layout, the flow at
+commit f1e73f3 to detailed routing and two passes of the routed ECO stage
+of commit a4d725b, run on the working tree after commit 4ec2190
+(runs/signoff_acq_top_run5.txt, recorded in runs/signoff.csv); own reports
+in runs/own_reports_run5.txt. Figures of the top rest on the partition's
+Liberty abstract, and the power and IR drop on the typical corner: both are
+estimates in that respect.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV | 8.333 ns | `acq_corr` setup +0.844 ns, hold +0.011 ns; `acq_top` setup -0.416 ns on 87 endpoints (sequencer winner registers), TNS -14.44 ns, hold +0.033 ns | sign-off |
-| flat timing over both levels | setup and hold at least 0 | setup -0.416 ns; hold -0.011 ns at the fast corner inside u_corr2 and u_corr3 | own report |
+| core clock, slow corner, 5% OCV | 8.333 ns | `acq_corr` setup +0.844 ns, hold +0.011 ns; `acq_top` setup -0.080 ns on 15 endpoints (sequencer winner registers), TNS -0.46 ns, hold -0.053 ns on 3 scan paths | sign-off |
+| flat timing over both levels | setup and hold at least 0 | setup -0.078 ns; hold -0.053 ns at the fast corner | own report |
 | search pass | at most 2,080 cycles | 2,066.7 cycles (`FIGURE search_pass_cycles`) | bench `test=workload` |
 | cancellation pass | at most 2,080 cycles | 2,056 cycles (`FIGURE cancel_pass_cycles`) | bench `test=workload` |
 | decision path | at most 18 cycles | 12 cycles; an assertion holds 18 in every bench run | bench, every run |
@@ -45,13 +46,15 @@ Liberty abstract and typical-corner power and IR drop are estimates.
 | partition utilization | 52% within two points, routed | 53.4% | own floorplan report |
 | outline | 2:1 | 3,425.28 x 1,712.34 um (2.0004) | own floorplan report |
 | channels between partitions | at most 30 um | 29.76 um | own floorplan report |
-| `core_clk` insertion | 5.1 ns, slow with derate | 3.30 to 3.40 ns (partitions), 3.68 ns (top's own sinks) | own clock report |
-| `core_clk` skew | 0.8 ns, slow with derate | 1.149 ns over the chip (no common path past the port); 0.295 ns inside each partition (share 0.2 ns); pin to partition pin 1.425 to 1.498 ns (share 1.4 ns) | own clock report |
-| `rx_fclk` skew | 0.5 ns | 0.204 ns | own clock report |
-| per-lane capture budget | within 0.6 ns either way | all 20 lane and edge figures within, at both corners (-0.091 to +0.382 ns) | own capture report |
-| static IR drop | 1.0% partition, 1.5% top, 2.5% per rail | partition 0.073% / 0.089%, top 0.228% / 0.302%, sums 0.301% / 0.391% (VDD / VSS) | sign-off, own sum |
-| DRC, LVS, grid | clean | clean at both levels | sign-off |
-| power, bench workload | -- | 129.1 mW (top, each partition counted at 22.8 mW) | sign-off |
+| `core_clk` insertion | 5.1 ns, slow with derate | 3.30 to 3.34 ns (partitions), 3.93 ns (top's own sinks) | own clock report |
+| `core_clk` skew | 0.8 ns, slow with derate | 1.402 ns over the chip; 0.296 to 0.297 ns inside each partition (share 0.2 ns); pin to partition pin 1.425 to 1.454 ns (share 1.4 ns) | own clock report |
+| `core_clk` port registers | port skew 0.5 ns | 0.544 ns (6 of 211 command decoder registers) | sign-off |
+| clock pin slew | 150 ps, typical corner | 171 ps on 21 of 3,848 pins | sign-off |
+| `rx_fclk` skew | 0.5 ns | 0.208 ns | own clock report |
+| per-lane capture budget | within 0.6 ns either way | all 20 lane and edge figures within, at both corners (-0.095 to +0.386 ns slow, -0.054 to +0.139 ns fast) | own capture report |
+| static IR drop | 1.0% partition, 1.5% top, 2.5% per rail | partition 0.073% / 0.089%, top 0.226% / 0.307%, sums 0.299% / 0.397% (VDD / VSS) | sign-off, own sum |
+| DRC, LVS, grid, electrical | clean | clean at both levels (top DRC 0 markers) | sign-off |
+| power, bench workload | -- | 129.7 mW (top, each partition counted at 22.8 mW) | sign-off |
 | scan | every chain shifts in mode `shift` | partition 2 chains (1,260 and 1,261 flops) pass on the routed netlist; top 8 chains pass on the stitched netlist | `make scan-shift` |
 | coverage | 90% of lines and branches | top 99.55% lines, 97.24% branches; partition 100% and 96.82% | CI |
 | mutants | 85% (control 70%) | `acq_top` 24 of 30, control 17 of 20; `acq_corr` 24 of 30, control 12 of 20 | sign-off |
@@ -66,29 +69,28 @@ generated cases, the full RTL of both levels, the self-checking bench
 reset simulation, constraints for `func` and `shift` at both levels, and
 the flow from RTL to GDS at both levels: scan stitching with lockup and
 synchronizer rules, clock trees with gate hoisting, wide-net splitting and
-partition leaf balancing, the power grid, routing, a routed ECO stage,
-antenna repair, fill and streaming. The partition is clean in every layout,
-timing and logic check of the sign-off. The top's power grid, IR drop, LVS
-and DRC are clean, and its per-lane capture budget, `rx_fclk` skew, SRAM
-reads and floorplan pass the own reports.
+partition leaf balancing, the power grid, routing, two passes of a routed
+ECO stage, antenna repair, fill and streaming. The partition is clean in
+every layout, timing and logic check of the sign-off. The top's power grid,
+IR drop, LVS, DRC and electrical checks are clean, and its per-lane capture
+budget, `rx_fclk` skew, SRAM reads and floorplan pass the own reports.
 
-Open, each with a row in signoff/pending or a line in
-runs/closure.rst:
+Open, each with a row in signoff/pending or a line in runs/closure.rst:
 
-- setup at the top, -0.416 ns, where the sequencer's winner registers are
-  clocked 0.26 to 0.45 ns before the register that feeds them;
-- clock pin slew at the typical corner (201.6 ps on six capture-bank
-  registers) and capacitance and slew a few percent over on three nets;
+- setup at the top, -0.080 ns on 15 endpoints, where the sequencer's
+  winner registers are clocked before the register that feeds them (it was
+  -0.416 ns before the ECO stage delayed their leaves);
+- hold -0.053 ns on 3 scan paths into those delayed leaves, port skew of
+  command decoder registers (0.544 ns) and clock slew at the typical corner
+  (171 ps), all three from the ECO's leaf delays;
 - the mutant bars of both levels, after three added tests each, and the
   top's `levels` check, which waits for the partition's PASS;
 - in the own reports: the `core_clk` skew over the chip and its shares,
-  and a hold miss of 11 ps inside the partitions in flat timing.
+  which the leaf delays made worse, and flat hold.
 
-The routed ECO stage of commit a4d725b mends the first two at their causes
-(useful skew at capture leaves, leaf clock buffers moved to their
-registers, nets buffered by their extracted load) and the partition now
-keeps 0.05 ns of hold; the top's run with it had not reached sign-off when
-these figures were written (runs/closure.rst, closure run 4).
+The leaf delay has to leave port registers alone, use a stronger cell and
+judge the routed wire, or give way to balancing the top's tree as a whole
+(runs/closure.rst, run 5).
 
 ## RTL freeze
 
