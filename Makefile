@@ -55,15 +55,20 @@ picture: route-top
 	$$PYTHON_EXE scripts/unit_picture.py build/picture/acq_top_units.txt runs/acq_top_units.png
 
 # FULL SIGN-OFF, OUTSIDE CI
-# Both levels are built to GDS, the partition is signed off before the top,
-# and the project's own reports follow. A failing verdict does not stop the
-# rest, but the target fails at the end if any step failed.
+# Both levels are built to GDS; the partition's sign-off runs while the top
+# is built, and ends before the top's, whose 'levels' check reads it. The
+# project's own reports follow. A failing verdict does not stop the rest,
+# but the target fails at the end if any step failed. A release run records
+# both verdicts in runs/signoff.csv: make signoff SIGNOFF_FLAGS=--record.
+SIGNOFF_FLAGS ?=
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory gds-corr abstract-corr || status=1; \
-	signoff run signoff/acq_corr.toml -j $(THREADS) || status=1; \
+	mkdir -p build/signoff; \
+	signoff run signoff/acq_corr.toml -j $(THREADS) $(SIGNOFF_FLAGS) > build/signoff/acq_corr.log 2>&1 & corr=$$!; \
 	$(MAKE) --no-print-directory gds-top || status=1; \
-	signoff run signoff/acq_top.toml -j $(THREADS) || status=1; \
+	wait $$corr || status=1; cat build/signoff/acq_corr.log; \
+	signoff run signoff/acq_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-reports scan-shift || status=1; \
 	exit $$status
 

@@ -20,3 +20,7 @@ set eco_hold_margin 0.05
 set eco_skew_cell sg13g2_buf_2
 set eco_skew_margin 0.10
 set eco_skew_rounds 4
+# Leaves with registers on these ports' paths are not delayed (sign-off's
+# port skew check).
+set eco_port_inputs {cfg_energy_shift* code_wr_* code_req* pass_* smp_*}
+set eco_port_outputs {code_data* pass_done peak_*}

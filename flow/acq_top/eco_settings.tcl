@@ -10,10 +10,21 @@ set eco_electrical_cell sg13g2_buf_8
 # their centre.
 set eco_clock_driver_reach 150
 set eco_setup_margin 0.05
-set eco_hold_margin 0.02
+# Run 5 left hold -0.053 ns at the fast corner after two passes with 0.02
+# (the misses on leaves that its second pass had delayed); both passes now
+# keep 0.04 ns, and the second pass delays no leaf.
+set eco_hold_margin 0.04
 # Setup misses on leaves that the tree clocks early are mended first by
 # delaying the leaf (flow/scripts/clock_roots.tcl, useful skew at capture
-# leaves), a buffer a round, to the margin.
-set eco_skew_cell sg13g2_buf_2
+# leaves), a buffer a round, to the margin. buf_4 in place of buf_2: a buf_2
+# on a long leaf wire gave 171 ps of clock slew at the typical corner in
+# run 5 (limit 150 ps).
+set eco_skew_cell sg13g2_buf_4
 set eco_skew_margin 0.10
-set eco_skew_rounds 4
+# With the stronger cell each round adds less delay, and the second pass no
+# longer delays leaves: eight rounds in the first pass.
+set eco_skew_rounds 8
+# Leaves with registers on these ports' paths are not delayed (sign-off's
+# port skew check, 0.5 ns from the mean with macros).
+set eco_port_inputs {rx_data* rx_frame cmd_valid cmd_data* res_ready}
+set eco_port_outputs {cmd_ready res_valid res_data*}

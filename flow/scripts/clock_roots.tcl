@@ -342,9 +342,12 @@ proc hoist_clock_gates {root_pattern threshold limit} {
 # that starts there breaks), and never past the latest register under the
 # same clock root and polarity (clock_root), so insertion and skew stay
 # within the tree's own spread. Hold at the
-# delayed registers is left to the hold repair that follows. Returns the
-# number of buffers inserted.
-proc delay_capture_leaves {cell margin rounds} {
+# delayed registers is left to the hold repair that follows. A leaf with a
+# port register on it (exclude, from port_registers) is left alone, since
+# sign-off holds port registers within 0.5 ns of their mean clock arrival
+# (run 5: the leaf delays put six command decoder port registers 0.544 ns
+# late). Returns the number of buffers inserted.
+proc delay_capture_leaves {cell margin rounds {exclude {}}} {
   set block [ord::get_db_block]
   set inserted 0
   for {set round 0} {$round < $rounds} {incr round} {
@@ -391,6 +394,11 @@ proc delay_capture_leaves {cell margin rounds} {
       }
       if {$driver eq "NULL" || !$pure} continue
       if {![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} continue
+      set port_leaf 0
+      foreach entry $entries {
+        if {[dict exists $exclude [[[lindex $entry 0] getInst] getName]]} { set port_leaf 1 }
+      }
+      if {$port_leaf} continue
       set loads [lmap entry $entries {
         set pin [lindex $entry 0]
         get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]
@@ -407,6 +415,45 @@ proc delay_capture_leaves {cell margin rounds} {
     if {!$padded} break
   }
   return $inserted
+}
+
+
+# PORT REGISTERS
+# The registers that sign-off's port skew check counts: those whose D pin an
+# input port reaches through logic, and those that reach an output port.
+# The ports are named by pattern (eco_settings.tcl), since a clock input
+# such as scan_clk reaches every register through the clock select. Returns
+# a dict keyed by instance name; fails if the patterns match no port or no
+# register, so that a renamed port cannot silently drop the exclusion.
+# The timer prints instance names without the database's escapes of
+# brackets; the database may hold either form.
+proc sta_pin_instance {name} {
+  set slash [string last / $name]
+  if {$slash < 0} { return NULL }
+  set block [ord::get_db_block]
+  set inst_name [string range $name 0 [expr {$slash - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]] }
+  return $inst
+}
+
+proc port_registers {input_patterns output_patterns} {
+  set registers [dict create]
+  set inputs [get_ports -quiet $input_patterns]
+  set outputs [get_ports -quiet $output_patterns]
+  if {![llength $inputs] || ![llength $outputs]} { error "port registers: no port matches $input_patterns / $output_patterns" }
+  set pins [lmap pin [all_fanout -from $inputs -endpoints_only -flat] {
+    set name [get_full_name $pin]
+    if {![string match */D $name]} continue
+    set name
+  }]
+  lappend pins {*}[lmap pin [all_fanin -to $outputs -startpoints_only -flat] { get_full_name $pin }]
+  foreach name $pins {
+    set inst [sta_pin_instance $name]
+    if {$inst ne "NULL" && [$inst findITerm SCD] ne "NULL"} { dict set registers [$inst getName] 1 }
+  }
+  if {![dict size $registers]} { error "port registers: none found" }
+  return $registers
 }
 
 

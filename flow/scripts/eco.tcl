@@ -136,7 +136,16 @@ proc repair_residual_electrical {cell} {
 global_route -start_incremental
 set centred [center_clock_drivers $eco_clock_driver_reach]
 puts "clock buffers moved to their loads: $centred"
-set skewed [delay_capture_leaves $eco_skew_cell $eco_skew_margin $eco_skew_rounds]
+# The second pass delays no further leaves: it repairs, with the routed
+# leaf wires extracted, what the first pass's leaf delays left (run 5: the
+# hold misses after two passes sat on leaves that the second pass delayed).
+if {$::eco_to eq "5_eco2"} { set eco_skew_rounds 0 }
+set skewed 0
+if {$eco_skew_rounds > 0} {
+  set skip [port_registers $eco_port_inputs $eco_port_outputs]
+  puts "port registers left out of the leaf delays: [dict size $skip]"
+  set skewed [delay_capture_leaves $eco_skew_cell $eco_skew_margin $eco_skew_rounds $skip]
+}
 puts "capture leaves delayed with $skewed buffers"
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 set residual [repair_residual_electrical $eco_electrical_cell]
