@@ -442,12 +442,12 @@ proc port_registers {input_patterns output_patterns} {
   set inputs [get_ports -quiet $input_patterns]
   set outputs [get_ports -quiet $output_patterns]
   if {![llength $inputs] || ![llength $outputs]} { error "port registers: no port matches $input_patterns / $output_patterns" }
-  set pins [lmap pin [all_fanout -from $inputs -endpoints_only -flat] {
+  set pins [lmap pin [get_fanout -from $inputs -endpoints_only -flat] {
     set name [get_full_name $pin]
     if {![string match */D $name]} continue
     set name
   }]
-  lappend pins {*}[lmap pin [all_fanin -to $outputs -startpoints_only -flat] { get_full_name $pin }]
+  lappend pins {*}[lmap pin [get_fanin -to $outputs -startpoints_only -flat] { get_full_name $pin }]
   foreach name $pins {
     set inst [sta_pin_instance $name]
     if {$inst ne "NULL" && [$inst findITerm SCD] ne "NULL"} { dict set registers [$inst getName] 1 }
