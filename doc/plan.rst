@@ -575,11 +575,18 @@ clock buffers that stand more than 150 um from their registers to the
 registers' centre; delays, by a buffer a round, each clock leaf whose
 registers miss setup, by what they need plus 0.1 ns, no more than the setup
 slack after each register on the leaf and never past the latest register
-under the same clock root (useful skew); repairs slew and capacitance with
+under the same clock root (useful skew), with a ``buf_4`` at the top
+(a ``buf_2`` on a long leaf gave 171 ps of clock slew in run 5) and never
+on a leaf that holds a port register, which sign-off holds within 0.5 ns of
+the mean clock arrival (the ports are named in the settings, and the
+registers found through the timing graph); repairs slew and capacitance with
 20% margins, and buffers at the centre of its loads any net that the
 extraction still shows over a limit; repairs setup and hold (hold margin
 0.05 ns in the partition, to cover the 21 ps by which flat timing read its
-worst hold path below the partition alone, and 0.02 ns at the top). It
+worst hold path below the partition alone, and 0.04 ns at the top, where
+0.02 ns left -0.053 ns in run 5). The stage runs twice (``5_eco`` and
+``5_eco2``); the second pass delays no leaf and repairs what the
+extraction of the first pass's routed leaves shows. It
 legalizes with every unchanged cell locked and without the routing padding
 of the earlier stages. Every net with a new, moved or resized cell, or with
 other pins than before, loses its wires and is routed again, together with

@@ -122,7 +122,9 @@ stitched partition with its fault target, and `signoff run --early` on both
 levels (the top on the placed partition's views).
 
 `make signoff`, outside CI, builds both levels to GDS from a clean
-checkout, runs `signoff run` on `acq_corr` and then `acq_top`, and then
+checkout, runs `signoff run` on `acq_corr` while the top is built and then
+on `acq_top` (`SIGNOFF_FLAGS=--record` records both in runs/signoff.csv),
+and then
 the project's own reports (`make own-reports`: flat timing across the
 hierarchy in both modes and corners, `core_clk` insertion and skew per
 instance, `rx_fclk` skew, the per-lane capture report, the slack of every
