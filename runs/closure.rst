@@ -423,3 +423,61 @@ pass on a fresh partition build routed 456 nets again and left setup
 +0.846 ns and hold +0.046 ns at the fast corner; it first stopped on a pin
 name with a bus index behind a hierarchical instance name, which the
 residual repair now resolves through the database.
+
+Release attempt from a clean checkout (commit 2432520)
+------------------------------------------------------
+
+Commit 15f01cc changed the ECO stage for run 5's three side effects: the
+leaf delays leave every leaf with a port register alone (the registers
+whose D pin an input port reaches, and those that reach an output port,
+found with ``get_fanout`` and ``get_fanin`` from ports named in the
+settings: 216 at the top, 357 in the partition), use ``buf_4`` in place of
+``buf_2`` with eight rounds, and the second pass delays no leaf; the top
+keeps 0.04 ns of hold. Commit 2432520 fixed the port search (OpenROAD has
+no ``all_fanout``; the partition's ECO first stopped on it). Then
+``make signoff THREADS=6 SIGNOFF_FLAGS=--record`` ran once from a clean
+clone of 2432520 with an empty build folder, from 22:01 to 01:23.
+
+- ``acq_corr``, built from scratch (detailed routing 1,848 s), signed off
+  OPEN on its mutant bars alone (runs/signoff_acq_corr_2432520.txt): setup
+  +0.846 ns, hold +0.046 ns, DRC, LVS, grid, IR and every timing check
+  pass; mutants 23 of 30 (control 12 of 20).
+- ``acq_top`` routed with setup -1.90 ns at the slow corner (the ECO's
+  report on its extraction, before any repair), against -0.416 ns on the closure layout built
+  from the same flow. Detailed routing took 7,991 s (three antenna rounds).
+  The first ECO pass then stopped in legalization (``DPL-0036``, 117 cells,
+  97 of them its own leaf delay buffers): with the misses this large it
+  delayed 438 leaves, and with every unchanged cell locked there was no
+  room for them. The make went on as written and every later step failed
+  for want of the top's layout: the top's sign-off run failed every layout
+  check on the missing database, and its function group read mutants 24 of
+  30, control 17 of 20, as before; the own reports failed on their missing
+  inputs. Its
+  ``--record`` output was not kept, since the top's figures in it come from
+  a run without a layout; runs/signoff.csv stays as run 5 recorded it.
+
+The cause of the -1.90 ns, read from the routed path
+(``5_eco_before.setup.txt``): ``u_sequencer/report_energy[167]`` to
+``u_sequencer/winner_q[3]`` passes a chain of 27 ``buf_1`` rebuffer cells
+(``rebuffer15440`` to ``rebuffer15466``), 3.9 ns of the path's 9.35 ns.
+The tree stage's ``repair_timing -setup`` built them (175 buffers inserted,
+its own estimate +0.256 ns after them with a 0.3 ns margin), and the stage's
+legalization with a site of padding in a band at 93% utilization spread
+them, so that its own report read -0.838 ns. At detailed routing the
+database held 195 rebuffer cells, 100 of them fed by another.
+
+Trial: rebuffer chains removed in the ECO
+-----------------------------------------
+
+The ECO stage now (setting ``eco_remove_rebuffer_chains``, on at the top)
+removes every rebuffer cell that another feeds or that feeds one as its
+only load, before any repair; the nets around them lose their wires first,
+since global routing cannot follow a buffer removed in its incremental
+mode (``GRT-0703``, the trial's first attempt). The trial ran the stage so,
+otherwise as committed at 2432520, on the clean build's routed database
+(``/var/cache`` trial folder, 6 threads beside nothing else of the flow)::
+
+  rebuffer cells in chains: 111
+  worst slack max -0.85
+  capture leaves delayed with 195 buffers
+  (setup repair: -0.445 -> -0.031 ns, 56 endpoints; hold: -0.615 ns, 113 buffers)

@@ -24,3 +24,5 @@ set eco_skew_rounds 4
 # port skew check).
 set eco_port_inputs {cfg_energy_shift* code_wr_* code_req* pass_* smp_*}
 set eco_port_outputs {code_data* pass_done peak_*}
+# Rebuffer chains removed before the repair (flow/scripts/eco.tcl): the partition meets setup by 0.85 ns; its layout stays as signed off.
+set eco_remove_rebuffer_chains 0

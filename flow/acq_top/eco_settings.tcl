@@ -28,3 +28,5 @@ set eco_skew_rounds 8
 # port skew check, 0.5 ns from the mean with macros).
 set eco_port_inputs {rx_data* rx_frame cmd_valid cmd_data* res_ready}
 set eco_port_outputs {cmd_ready res_valid res_data*}
+# Rebuffer chains removed before the repair (flow/scripts/eco.tcl): the clean build of 2432520 routed with 27 rebuffer buf_1 in series on its worst path.
+set eco_remove_rebuffer_chains 1

@@ -132,6 +132,49 @@ proc repair_residual_electrical {cell} {
   return $count
 }
 
+# REBUFFER CHAINS
+# The tree stage's repair_timing can string rebuffer cells in series: the
+# clean build of commit 2432520 routed with 27 buf_1 on the worst top path
+# (3.9 ns, setup -1.90 ns). Where eco_remove_rebuffer_chains is set, every
+# rebuffer cell that another feeds, or that feeds one as its only load,
+# goes before the repair, which buffers again where it must. Their nets
+# lose their wires first: global routing cannot follow a buffer removed
+# inside its incremental mode (GRT-0703).
+proc rebuffer_chains {} {
+  set chain {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match *rebuffer* [$inst getName]]} continue
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm X] getNet]
+    if {$in_net eq "NULL" || $out_net eq "NULL"} continue
+    set driver [$in_net getFirstOutput]
+    set fed [expr {$driver ne "NULL" && [string match *rebuffer* [[$driver getInst] getName]]}]
+    set loads {}
+    foreach iterm [$out_net getITerms] {
+      if {![$iterm isOutputSignal]} { lappend loads [[$iterm getInst] getName] }
+    }
+    set feeds [expr {[llength $loads] == 1 && [string match *rebuffer* [lindex $loads 0]]}]
+    if {$fed || $feeds} { lappend chain $inst }
+  }
+  return $chain
+}
+
+if {$eco_remove_rebuffer_chains} {
+  set chain [rebuffer_chains]
+  puts "rebuffer cells in chains, removed: [llength $chain]"
+  if {[llength $chain]} {
+    foreach inst $chain {
+      foreach iterm [list [$inst findITerm A] [$inst findITerm X]] {
+        set wire [[$iterm getNet] getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      }
+    }
+    # An empty or unmatched list would strip every buffer: each name is
+    # looked up on its own, and a miss stops the stage.
+    remove_buffers {*}[lmap inst $chain { get_cells [string map {\\ {}} [$inst getName]] }]
+  }
+}
+
 # REPAIR
 global_route -start_incremental
 set centred [center_clock_drivers $eco_clock_driver_reach]

@@ -22,6 +22,13 @@ SIGNOFF FAIL with setup, hold, clocks, the mutant bar and `levels` open
 (the verdict's fail comes from a pending row left for a check that now
 passes, removed since). Every open item stands in signoff/pending.
 
+A release run (`make signoff` from a clean checkout of commit 2432520)
+signed `acq_corr` off OPEN on its mutants alone again
+(runs/signoff_acq_corr_2432520.txt), but the rebuilt top routed with
+-1.90 ns of setup, from a chain of 27 rebuffer cells that the tree stage's
+repair had strung, and its ECO stage then stopped in legalization; the
+release therefore did not happen (runs/closure.rst, release attempt).
+
 ## Targets
 
 Figures from one whole sign-off run of each level and the project's own
