@@ -536,6 +536,12 @@ The block is not signed off. These items are open on the runs named below
 Liberty abstract and are estimates in that respect. Grid, IR drop, LVS,
 DRC and the electrical limits pass at both levels.
 
+A rebuild of both levels from a clean checkout of commit 2432520 (the
+release attempt in runs/closure.rst) gave a partition that signs off OPEN
+on its mutants alone (setup +0.846 ns, hold +0.046 ns), and a top that
+routed at -1.90 ns of setup and stopped in its ECO stage; the figures below
+are therefore still run 5's.
+
 .. list-table::
    :header-rows: 1
 

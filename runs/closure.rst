@@ -481,3 +481,37 @@ otherwise as committed at 2432520, on the clean build's routed database
   worst slack max -0.85
   capture leaves delayed with 195 buffers
   (setup repair: -0.445 -> -0.031 ns, 56 endpoints; hold: -0.615 ns, 113 buffers)
+
+The first pass took 69 minutes (2,408 nets routed again, 620 of them
+touched by the repair, no routing violation left, one antenna round). The
+flow's reports on its extraction, before and after the pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (slow corner unless named)
+     - clean build, routed (``5_eco_before``)
+     - trial, first pass (``5_eco``)
+   * - setup WNS / TNS (ns)
+     - -1.904 / -229.9
+     - -0.556 / -5.14
+   * - hold WNS slow / fast (ns)
+     - +0.146 / +0.035
+     - -0.098 / -0.089
+   * - electrical misses (slew, capacitance, fanout)
+     - 9
+     - 2
+   * - cells
+     - 32,469
+     - 32,691
+
+The worst path left runs from ``u_sequencer/report_energy[90]`` through
+the winner comparison, 42 cells (a ripple of ``nand2_2`` cells for most of
+it) and 8.2 ns of logic, to ``u_sequencer/winner_nbr_lo[8]``, whose clock
+comes 0.25 ns before the launching register's. The hold misses sit on
+``u_sequencer/record_words[160]``. The second pass was started on this
+database and had not finished when this record was written; no sign-off
+run has read the trial. Not done, and next: the same chain removal in the
+tree stage (its repair strings them in the first place, so the routed
+database would not carry them), a bound on the number of leaf delays that
+legalization can take, and the winner comparison's depth.

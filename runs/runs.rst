@@ -114,6 +114,36 @@ propagated clocks. Area is the core area of the level.
      - 0
      - clean
      - 5,753,500
+   * - `closure`_ release attempt
+     - 2432520, clean checkout, ``make signoff``
+     - ``acq_corr``
+     - routed, two ECO passes, sign-off, whole run, not recorded (runs/signoff_acq_corr_2432520.txt)
+     - +0.846
+     - 0
+     - -- / +0.046
+     - 0
+     - clean
+     - 1,066,867
+   * - `closure`_ release attempt
+     - 2432520, clean checkout, ``make signoff``
+     - ``acq_top``
+     - routed; ECO stopped in legalization (DPL-0036); flow's figures
+     - -1.904
+     - -229.9
+     - +0.146 / +0.035
+     - 0
+     - not run
+     - 5,753,500
+   * - `closure`_ chain trial
+     - aabd18d's ECO on the release attempt's routed top
+     - ``acq_top``
+     - first ECO pass, flow's figures on its extraction
+     - -0.556
+     - -5.14
+     - -0.098 / -0.089
+     - 0
+     - not run
+     - 5,753,500
 
 .. _lanes: lanes.rst
 .. _route: route.rst
