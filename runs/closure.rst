@@ -492,26 +492,34 @@ flow's reports on its extraction, before and after the pass:
    * - figure (slow corner unless named)
      - clean build, routed (``5_eco_before``)
      - trial, first pass (``5_eco``)
+     - trial, second pass (``5_eco2``)
    * - setup WNS / TNS (ns)
      - -1.904 / -229.9
      - -0.556 / -5.14
+     - -0.409 / -4.03
    * - hold WNS slow / fast (ns)
      - +0.146 / +0.035
      - -0.098 / -0.089
+     - +0.168 / +0.033
    * - electrical misses (slew, capacitance, fanout)
      - 9
      - 2
+     - 0
    * - cells
      - 32,469
      - 32,691
+     - 32,757
 
 The worst path left runs from ``u_sequencer/report_energy[90]`` through
 the winner comparison, 42 cells (a ripple of ``nand2_2`` cells for most of
 it) and 8.2 ns of logic, to ``u_sequencer/winner_nbr_lo[8]``, whose clock
 comes 0.25 ns before the launching register's. The hold misses sit on
-``u_sequencer/record_words[160]``. The second pass was started on this
-database and had not finished when this record was written; no sign-off
-run has read the trial. Not done, and next: the same chain removal in the
+``u_sequencer/record_words[160]``. The second pass (28 minutes; no chain
+left to remove, no leaf delayed, 35 hold buffers, 1,954 nets routed again)
+read setup -0.409 ns (TNS -4.03 ns, the same winner registers), hold
++0.168 ns slow and +0.033 ns fast, and no electrical miss (flow figures on
+its extraction). A sign-off run of the trial's final layout was started
+and had not ended when this record was written. Not done, and next: the same chain removal in the
 tree stage (its repair strings them in the first place, so the routed
 database would not carry them), a bound on the number of leaf delays that
 legalization can take, and the winner comparison's depth.

@@ -137,10 +137,10 @@ propagated clocks. Area is the core area of the level.
    * - `closure`_ chain trial
      - aabd18d's ECO on the release attempt's routed top
      - ``acq_top``
-     - first ECO pass, flow's figures on its extraction
-     - -0.556
-     - -5.14
-     - -0.098 / -0.089
+     - two ECO passes, flow's figures on the extraction
+     - -0.409
+     - -4.03
+     - +0.168 / +0.033
      - 0
      - not run
      - 5,753,500
