@@ -518,8 +518,13 @@ comes 0.25 ns before the launching register's. The hold misses sit on
 left to remove, no leaf delayed, 35 hold buffers, 1,954 nets routed again)
 read setup -0.409 ns (TNS -4.03 ns, the same winner registers), hold
 +0.168 ns slow and +0.033 ns fast, and no electrical miss (flow figures on
-its extraction). A sign-off run of the trial's final layout was started
-and had not ended when this record was written. Not done, and next: the same chain removal in the
+its extraction). Sign-off's run of the trial's final layout (runs/signoff_acq_top_chain_trial_partial.txt,
+partial: DRC, LVS and mutants had not ended when this record was written)
+read setup -0.409 ns on 28 endpoints and no other slack miss, and passed
+clocks (port skew and typical clock slew, run 5's misses, now pass; its one
+failing item says that the pending row for clocks has nothing left under
+it, so the row is gone), electrical, grid, IR drop, routing, antenna,
+equivalence and gate simulation. Not done, and next: the same chain removal in the
 tree stage (its repair strings them in the first place, so the routed
 database would not carry them), a bound on the number of leaf delays that
 legalization can take, and the winner comparison's depth.

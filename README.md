@@ -27,7 +27,12 @@ signed `acq_corr` off OPEN on its mutants alone again
 (runs/signoff_acq_corr_2432520.txt), but the rebuilt top routed with
 -1.90 ns of setup, from a chain of 27 rebuffer cells that the tree stage's
 repair had strung, and its ECO stage then stopped in legalization; the
-release therefore did not happen (runs/closure.rst, release attempt).
+release therefore did not happen (runs/closure.rst, release attempt). The
+ECO stage now removes such chains (commit aabd18d): on that rebuilt top, a
+trial of it read setup -0.409 ns on 28 endpoints, with hold, clocks (port
+skew and clock slew), electrical, grid and IR passing in a sign-off run
+that was still partial when recorded
+(runs/signoff_acq_top_chain_trial_partial.txt).
 
 ## Targets
 
