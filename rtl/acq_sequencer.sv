@@ -189,11 +189,22 @@ module acq_sequencer #(
   end
 
   // FOUR-WAY SELECTION
-  // Largest full-width energy, lowest partition on a tie. The threshold is
-  // compared for all four in parallel so that the decision is registered
-  // together with the winner.
+  // Largest full-width energy, lowest partition on a tie. All six pairwise
+  // comparisons run side by side, so that the pick waits for one 42-bit
+  // comparison and two small selections, not for a comparison, a 42-bit
+  // selection and a second comparison in series. The result is the same as
+  // the two-round bracket: pick_01 and pick_23 choose each pair's larger
+  // energy, and the comparison of those two is one of the four cross-pair
+  // comparisons, chosen by pick_01 and pick_23. The threshold is compared
+  // for all four in parallel so that the decision is registered together
+  // with the winner.
   logic       pick_01;
   logic       pick_23;
+  logic       gt_20;
+  logic       gt_21;
+  logic       gt_30;
+  logic       gt_31;
+  logic       pick_hi;
   logic [1:0] pick;
   logic [3:0] above;
   logic       winner_detect;
@@ -203,17 +214,19 @@ module acq_sequencer #(
 
   assign pick_01 = report_energy[1] > report_energy[0];
   assign pick_23 = report_energy[3] > report_energy[2];
+  assign gt_20 = report_energy[2] > report_energy[0];
+  assign gt_21 = report_energy[2] > report_energy[1];
+  assign gt_30 = report_energy[3] > report_energy[0];
+  assign gt_31 = report_energy[3] > report_energy[1];
 
   always_comb begin
-    logic [41:0] energy_01;
-    logic [41:0] energy_23;
-    energy_01 = pick_01 ? report_energy[1] : report_energy[0];
-    energy_23 = pick_23 ? report_energy[3] : report_energy[2];
-    if (energy_23 > energy_01) begin
-      pick = {1'b1, pick_23};
-    end else begin
-      pick = {1'b0, pick_01};
-    end
+    case ({pick_23, pick_01})
+      2'b00: pick_hi = gt_20;
+      2'b01: pick_hi = gt_21;
+      2'b10: pick_hi = gt_30;
+      default: pick_hi = gt_31;
+    endcase
+    pick = pick_hi ? {1'b1, pick_23} : {1'b0, pick_01};
     for (int k = 0; k < 4; k++) begin
       above[k] = 47'(report_energy[k]) >= threshold_full;
     end
