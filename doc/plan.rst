@@ -81,11 +81,11 @@ Size
 
 Each partition synthesizes to 16,766 cells at ``LANES = 9``, at its estimate
 of 17,000. The top's own logic came out at 24,439 cells against the first
-estimate of 14,000, mostly in the sequencer's four-way selection and
+estimate of 14,000 (25,049 since the sequencer change of commit adfc56a), mostly in the sequencer's four-way selection and
 records, the cancellation unit's arithmetic and the 32-word result FIFO.
 That figure is the top's planned size from the first synthesis on. It stays
 under the ceiling of 28,000 and is neither padded nor cut. The breakdown is
-from the synthesis report of the flow (macros not counted, each SRAM
+from the synthesis report of the flow at commit e5ee9c8 (macros not counted, each SRAM
 wrapper's output register with its unit).
 
 .. list-table::
@@ -95,11 +95,11 @@ wrapper's output register with its unit).
      - cells
      - area (um2)
    * - ``acq_sequencer``
-     - 7,485
-     - 105,500
+     - 8,090
+     - 108,400
    * - ``acq_cancel`` with its clock gate
-     - 6,715
-     - 82,300
+     - 6,720
+     - 82,500
    * - ``acq_result_port``
      - 5,597
      - 91,900
@@ -125,8 +125,8 @@ wrapper's output register with its unit).
      - 25
      - 600
    * - total
-     - 24,439
-     - 375,500
+     - 25,049
+     - 378,700
 
 Memories
 --------
@@ -608,3 +608,17 @@ single-strength cells. The function is unchanged, as 200,000 random operand
 pairs and both carry edges showed against the old sum; the model and the
 bench needed no change. The top's synthesis went from 24,439 to 24,444
 cells.
+
+A second change followed: commit adfc56a makes the sequencer's four-way
+selection compare all six pairs of report energies side by side, so that
+the pick waits for one 42-bit comparison and two small selections instead
+of a comparison, a 42-bit selection and a second comparison in series. The
+reason is the top's worst path after the routed ECO trial on the clean
+rebuild of commit 2432520 (setup -0.409 ns, runs/closure.rst): 42 cells and
+8.2 ns of logic from ``u_sequencer/report_energy`` into the winner
+registers. A Yosys equivalence run of the old sequencer against the new
+(equiv_make, equiv_simple -seq 2, equiv_induct, equiv_status -assert)
+proved every output and register equal, and failed on a copy with one
+cross-pair comparison swapped; the bench passes unchanged. The four extra
+comparators take the top's synthesis from 24,444 to 25,049 cells (sequencer
+7,485 to 8,090).
