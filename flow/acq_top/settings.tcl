@@ -53,14 +53,18 @@ set grid_layers {Metal5 TopMetal1 TopMetal2}
 set min_routing_layer Metal2
 set max_routing_layer TopMetal2
 # The four partitions' pin clusters meet in the centre corridor, which
-# needs most of the lower layers' tracks. The layers above keep all of
+# needs most of the lower layers' tracks. The top metals keep all of
 # theirs: the partitions cover most of the die, so the band and the
 # channels are nearly all the top's routing space, and with 0.1 withheld
-# there the global router sent band nets round the partitions along the
-# die's edge (one capture bank net of 1.3 mm pin spread took 4.4 mm; the
-# tree stage's -0.15 ns read -6.58 ns after global routing, and -0.74 ns
-# with these adjustments, on the same tree stage database).
-set route_adjustments {Metal2 0.3 Metal3 0.25 Metal4 0 Metal5 0 TopMetal1 0 TopMetal2 0}
+# on every layer above Metal3 the global router sent band nets round the
+# partitions along the die's edge (one capture bank net of 1.3 mm pin
+# spread took 4.4 mm; the tree stage's -0.15 ns read -6.58 ns after global
+# routing). With nothing withheld above Metal3 global routing read -0.86 ns,
+# but detailed routing still had 2 violations after 41 iterations and over
+# three hours; with 0.1 kept on Metal4 and Metal5 it read -1.03 ns, and
+# the first detailed routing pass ended with no violation in 96 minutes
+# (runs/closure.rst, run 6).
+set route_adjustments {Metal2 0.3 Metal3 0.25 Metal4 0.1 Metal5 0.1 TopMetal1 0 TopMetal2 0}
 set min_clock_layer Metal3
 # Long nets across the band took three rounds of repair after detailed
 # routing when global routing repaired at a margin of 30.
