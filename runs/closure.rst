@@ -528,3 +528,147 @@ equivalence and gate simulation. Not done, and next: the same chain removal in t
 tree stage (its repair strings them in the first place, so the routed
 database would not carry them), a bound on the number of leaf delays that
 legalization can take, and the winner comparison's depth.
+
+Run 6: one comparison for the winner, and the band's upper layers
+-----------------------------------------------------------------
+
+The chain trial's worst path was the sequencer's four-way selection: a
+42-bit comparison of each pair, a 42-bit selection of each pair's larger
+energy, and a second 42-bit comparison of those two, in series, before the
+pick fans out to the winner registers. Commit adfc56a computes the six
+pairwise comparisons side by side and picks with two small selections
+(the reason, the equivalence run and the bench run are in its message and
+in doc/plan.rst, Implementation plan). Synthesis at commit e5ee9c8: 25,049
+own cells at the top (24,444 before), the sequencer 8,090 (7,485).
+
+The top was then built from synthesis, at 8 threads, on the partition's
+stages of the release attempt (their input hashes equal to this commit's;
+the partition's ECO stages ran again and gave the same database). The tree
+stage's repair::
+
+  0* |  0 |  0 | 0 | 0 | 0 | +0.0% | -0.308 | -1.7 | -0.9 | 96 | u_sequencer/winner_code0\[28\]$_DFFE_PN0P_/D
+  final |  1 | 11 | 1 | 0 | 2 | +0.0% |  0.312 |  0.0 |  0.0 |  0 | u_cancel/product_qc\[21\]$_DFF_PN0_/D
+
+It removed one buffer and inserted one: no rebuffer chain this time. The
+stage's report read setup -0.149 ns, TNS -0.18 ns (the clean rebuild of
+2432520: -0.838 ns, TNS -81.4 ns).
+
+Global routing with the committed adjustments then read -6.578 ns, TNS
+-514.2 ns. The path, ``u_rx_fifo/rd_binary[3]`` to
+``u_capture_banks/write_data[4]``, takes 17.12 ns, 10 ns of it on two nets
+of 0.85 and 0.87 pF. One of them, ``u_capture_banks/net11272``, has nine
+pins within 1,280 x 37 um, and its guide was 4,428 um long: from the band
+down the die's west edge, along its south edge under ``u_corr2`` and up the
+channel between ``u_corr2`` and ``u_corr3``. Total overflow was 0. The
+partitions cover most of the die, so the band and the channels are nearly
+all the top's routing space, and the 0.1 adjustment on Metal4 to TopMetal2
+took tracks that the band needed. Trials from the same tree stage database
+(scratch folder, 4 threads each, the stage's script with the adjustments or
+``global_route -critical_nets_percentage`` changed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - adjustments, Metal2 / Metal3 / above
+     - critical nets (%)
+     - wire length (um)
+     - setup WNS / TNS (ns), flow
+   * - committed
+     - 0.3 / 0.25 / 0.1
+     - default
+     - 3,585,693
+     - -6.578 / -514.2
+   * - A
+     - 0.3 / 0.25 / 0.1
+     - 10
+     - 3,585,693
+     - -6.578 / -514.2
+   * - H
+     - 0.3 / 0.25 / 0.1
+     - 20
+     - 3,621,592
+     - -4.404 / -301.5
+   * - B
+     - 0.3 / 0.25 / 0.1
+     - 30
+     - 3,623,032
+     - -2.108 / -107.6
+   * - D
+     - 0.3 / 0.25 / 0.1
+     - 60
+     - 3,593,728
+     - -2.706 / -166.9
+   * - F
+     - 0.3 / 0.25 / 0.1
+     - 100
+     - 3,610,634
+     - -5.164 / -372.8
+   * - C
+     - 0.65 / 0.5 / 0.15
+     - 10
+     - --
+     - overflow; stopped at extra iteration 24 of 50
+   * - G
+     - 0.3 / 0.25 / 0
+     - 30
+     - 3,451,896
+     - -0.615 / -15.4
+   * - I
+     - 0.3 / 0.25 / 0
+     - 0
+     - 3,452,328
+     - -0.738 / -14.8
+
+The critical-net share moved the figure without a trend; the adjustment
+above Metal3 is what mattered. Commit e5ee9c8 keeps every track above
+Metal3 and leaves the critical-net share at its default. The build's own
+global routing with it read -0.857 ns, TNS -14.9 ns, wire length
+3,451,572 um, no overflow (Metal2 44.0%, Metal3 52.3%, Metal4 15.7%,
+Metal5 27.0% of their tracks).
+
+Detailed routing of run 6 took the guides of that global routing, with
+8 threads, and converged slowly: 29,198 violations after the first
+iteration 0 (23,225 in the release attempt), 577 after iteration 10, 47
+after iteration 18, and 2 from iteration 27 to 41; it was stopped in
+iteration 42, 3 h 22 min after it began, since the setting had by then
+been replaced. Beside it, a trial routed
+the same tree stage with 0.1 kept on Metal4 and Metal5 and none on
+TopMetal1 and TopMetal2 (trial J, 6 threads, the stage scripts with only
+the adjustments changed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - build: 0.3 / 0.25 / 0 above
+     - trial J: 0.3 / 0.25 / 0.1 on Metal4, Metal5, 0 on the top metals
+   * - global route setup WNS / TNS (ns), flow
+     - -0.857 / -14.9
+     - -1.025 / -19.4
+   * - global route wire length (um)
+     - 3,451,572
+     - 3,488,536
+   * - violations after iterations 0 / 5 / 10
+     - 29,198 / 2,984 / 577
+     - 26,765 / 1,751 / 138
+   * - first detailed routing pass
+     - 2 violations from iteration 27 to 41, stopped after 3 h 22 min
+     - no violation, 96 min
+   * - antenna nets after the first pass
+     - --
+     - 61
+
+Both ran at once on the 15 cores, so their times are each other's load as
+well. Commit 980ac95 takes trial J's adjustments into the flow. The tree
+stage and everything before it are unchanged by that, and global routing
+with it is trial J's script.
+
+The partition's sign-off ran whole in that make (commit e5ee9c8, its stages
+from the release attempt's build folder with equal input hashes; its two
+ECO stages ran again and gave byte-equal databases) and ended OPEN on its
+mutant bars alone, with the release attempt's figures: setup +0.846 ns,
+hold +0.046 ns, mutants 23 of 30 and control 12 of 20
+(runs/signoff_acq_corr_e5ee9c8.txt). Its ``--record`` renewed the
+partition's rows of runs/signoff.csv; the top's rows stay run 5's, since no
+top layout of run 6 was signed off.

@@ -144,6 +144,66 @@ propagated clocks. Area is the core area of the level.
      - 0
      - not run
      - 5,753,500
+   * - `closure`_ run 6
+     - e5ee9c8, on the release attempt's partition stages
+     - ``acq_top``
+     - tree stage (flow's figures)
+     - -0.149
+     - -0.18
+     - +0.220 / +0.051
+     - --
+     - --
+     - 5,753,500
+   * - `closure`_ run 6
+     - adfc56a flow with 0.1 above Metal3
+     - ``acq_top``
+     - global route (flow's figures)
+     - -6.578
+     - -514.2
+     - +0.083 / -0.036
+     - 0
+     - --
+     - 5,753,500
+   * - `closure`_ run 6
+     - e5ee9c8
+     - ``acq_top``
+     - global route (flow's figures)
+     - -0.857
+     - -14.9
+     - +0.052 / -0.078
+     - 0
+     - --
+     - 5,753,500
+   * - `closure`_ run 6
+     - e5ee9c8
+     - ``acq_corr``
+     - sign-off, whole run (OPEN on mutants)
+     - +0.846
+     - 0
+     - -- / +0.046
+     - 0
+     - clean
+     - 1,066,867
+   * - `closure`_ run 6
+     - e5ee9c8
+     - ``acq_top``
+     - detailed route, stopped at iteration 42 (2 violations)
+     - --
+     - --
+     - --
+     - 0
+     - 2 (router)
+     - 5,753,500
+   * - `closure`_ trial J
+     - 980ac95's adjustments on run 6's tree stage
+     - ``acq_top``
+     - global route (flow's figures); first detailed pass clean in 96 min
+     - -1.025
+     - -19.4
+     - +0.017 / -0.054
+     - 0
+     - 0 (router)
+     - 5,753,500
 
 .. _lanes: lanes.rst
 .. _route: route.rst

@@ -1,18 +1,18 @@
 name,figure,value
 acq_corr,bench_cancel_pass_cycles,2056
 acq_corr,bench_search_pass_cycles,2066.67
-acq_corr,cell_area_um2,340788
+acq_corr,cell_area_um2,342034
 acq_corr,core_area_um2,1.06687e+06
 acq_corr,die_area_um2,1.0845e+06
 acq_corr,excepted_endpoints,0
 acq_corr,exceptions,2
-acq_corr,hold_slack_ns,0.010512
+acq_corr,hold_slack_ns,0.046023
 acq_corr,period_ns,8.333
-acq_corr,power_mw,22.7876
-acq_corr,setup_slack_ns,0.844348
+acq_corr,power_mw,22.8006
+acq_corr,setup_slack_ns,0.845872
 acq_corr,synth_cells,16766
 acq_corr,timed_endpoints,15778
-acq_corr,wire_length_um,923167
+acq_corr,wire_length_um,927584
 acq_top,bench_cancel_pass_cycles,2056
 acq_top,bench_search_pass_cycles,2066.67
 acq_top,cell_area_um2,533325

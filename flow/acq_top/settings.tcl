@@ -60,8 +60,8 @@ set max_routing_layer TopMetal2
 # partitions along the die's edge (one capture bank net of 1.3 mm pin
 # spread took 4.4 mm; the tree stage's -0.15 ns read -6.58 ns after global
 # routing). With nothing withheld above Metal3 global routing read -0.86 ns,
-# but detailed routing still had 2 violations after 41 iterations and over
-# three hours; with 0.1 kept on Metal4 and Metal5 it read -1.03 ns, and
+# but detailed routing still had 2 violations from its iteration 27 to 41,
+# over three hours; with 0.1 kept on Metal4 and Metal5 it read -1.03 ns, and
 # the first detailed routing pass ended with no violation in 96 minutes
 # (runs/closure.rst, run 6).
 set route_adjustments {Metal2 0.3 Metal3 0.25 Metal4 0.1 Metal5 0.1 TopMetal1 0 TopMetal2 0}

@@ -34,6 +34,23 @@ skew and clock slew), electrical, grid and IR passing in a sign-off run
 that was still partial when recorded
 (runs/signoff_acq_top_chain_trial_partial.txt).
 
+Run 6 (runs/closure.rst) took two causes of that trial's misses out.
+The sequencer's four-way selection now makes one 42-bit comparison
+before its pick instead of two in series (commit adfc56a, same function:
+equivalence run and bench in its message), and the top's global routing
+no longer withholds tracks on the top metals, where 0.1 withheld had sent
+band nets round the partitions (4.4 mm for a net of 1.3 mm). The top's
+tree stage read setup -0.149 ns (flow figure; -0.838 ns in the release
+attempt) and its global routing -0.857 ns with no overflow. With no
+tracks withheld on Metal4 and Metal5 either, detailed routing did not
+converge in over three hours (2 violations left), so commit 980ac95 keeps
+0.1 there; a trial with that setting routed its first pass clean in 96
+minutes. The partition's sign-off in that run again ended OPEN on its
+mutant bars alone (runs/signoff_acq_corr_e5ee9c8.txt, recorded in
+runs/signoff.csv; the top's rows there are still run 5's). No top layout
+of run 6 reached the ECO stage or sign-off, so the figures below stay
+those of run 5.
+
 ## Targets
 
 Figures from one whole sign-off run of each level and the project's own
@@ -41,7 +58,8 @@ reports on them: `acq_corr` on the tree of commit 53c6ca4
 (runs/signoff_acq_corr.txt); `acq_top` on run 5's layout, the flow at
 commit f1e73f3 to detailed routing and two passes of the routed ECO stage
 of commit a4d725b, run on the working tree after commit 4ec2190
-(runs/signoff_acq_top_run5.txt, recorded in runs/signoff.csv); own reports
+(runs/signoff_acq_top_run5.txt, whose rows in runs/signoff.csv are the top's;
+the partition's rows there come from run 6's whole run); own reports
 in runs/own_reports_run5.txt. Figures of the top rest on the partition's
 Liberty abstract, and the power and IR drop on the typical corner: both are
 estimates in that respect.
@@ -54,7 +72,7 @@ estimates in that respect.
 | cancellation pass | at most 2,080 cycles | 2,056 cycles (`FIGURE cancel_pass_cycles`) | bench `test=workload` |
 | decision path | at most 18 cycles | 12 cycles; an assertion holds 18 in every bench run | bench, every run |
 | cells per partition | about 17,000 (`LANES` 8 to 14) | 16,766 at `LANES = 9` | sign-off, `acq_corr` |
-| top's own cells | ceiling 28,000 | 24,444 at synthesis | sign-off, `acq_top` |
+| top's own cells | ceiling 28,000 | 24,444 at synthesis (25,049 since commit adfc56a, flow's synthesis) | sign-off, `acq_top` |
 | partition utilization | 52% within two points, routed | 53.4% | own floorplan report |
 | outline | 2:1 | 3,425.28 x 1,712.34 um (2.0004) | own floorplan report |
 | channels between partitions | at most 30 um | 29.76 um | own floorplan report |
@@ -110,7 +128,10 @@ The RTL is frozen at commit 46ff8fb. From there on, an RTL change needs a
 reason from a report, a review or a failing test, named in its commit. One
 change followed: commit df977ea, a carry-select oscillator step in the
 cancellation unit, for a -2.10 ns setup path in the top's tree-stage report
-(same function, doc/plan.rst, RTL freeze).
+(same function, doc/plan.rst, RTL freeze). A second, commit adfc56a, makes
+the sequencer's four-way selection compare all six pairs side by side, for
+the -0.409 ns winner path of the chain trial (same function, proved by a
+Yosys equivalence run, doc/plan.rst).
 
 ## Tools
 
