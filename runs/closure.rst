@@ -672,3 +672,15 @@ hold +0.046 ns, mutants 23 of 30 and control 12 of 20
 (runs/signoff_acq_corr_e5ee9c8.txt). Its ``--record`` renewed the
 partition's rows of runs/signoff.csv; the top's rows stay run 5's, since no
 top layout of run 6 was signed off.
+
+Trial J's detailed routing ended with no violation and no antenna
+violation after three antenna rounds (2 h 55 min in all, at 6 threads, the
+build's own routing beside it until 07:32). The ECO stage of commit 980ac95,
+run on it in the trial folder at 8 threads, read on its extraction before
+any repair (``5_eco_before``, flow figures): setup -1.704 ns, TNS
+-114.0 ns, hold +0.107 ns slow and +0.001 ns fast, 32,552 cells. It
+removed no rebuffer chain (there was none), delayed capture leaves with
+383 buffers, and stopped in legalization (``DPL-0036``), as the release
+attempt's first pass did with 438. The leaf delay therefore needs a bound
+that legalization can take, or it must give way to balancing the top's
+tree. This was not done in this session.

@@ -45,7 +45,9 @@ attempt) and its global routing -0.857 ns with no overflow. With no
 tracks withheld on Metal4 and Metal5 either, detailed routing did not
 converge in over three hours (2 violations left), so commit 980ac95 keeps
 0.1 there; a trial with that setting routed its first pass clean in 96
-minutes. The partition's sign-off in that run again ended OPEN on its
+minutes. Routed whole, that trial read setup -1.704 ns before the ECO
+stage (flow figure), whose leaf delays (383 buffers) then failed
+legalization again. The partition's sign-off in that run again ended OPEN on its
 mutant bars alone (runs/signoff_acq_corr_e5ee9c8.txt, recorded in
 runs/signoff.csv; the top's rows there are still run 5's). No top layout
 of run 6 reached the ECO stage or sign-off, so the figures below stay
