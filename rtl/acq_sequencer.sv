@@ -212,12 +212,35 @@ module acq_sequencer #(
   logic [15:0] winner_nbr_lo;
   logic [15:0] winner_nbr_hi;
 
-  assign pick_01 = report_energy[1] > report_energy[0];
-  assign pick_23 = report_energy[3] > report_energy[2];
-  assign gt_20 = report_energy[2] > report_energy[0];
-  assign gt_21 = report_energy[2] > report_energy[1];
-  assign gt_30 = report_energy[3] > report_energy[0];
-  assign gt_31 = report_energy[3] > report_energy[1];
+  // Each comparison is a tree of (greater, equal) pairs, six levels for 42
+  // bits: synthesis builds a plain '>' as a borrow ripple of about twenty
+  // gates, which the routed top read as the worst path (setup -1.70 ns at
+  // the slow corner, u_sequencer/winner_freq[13], of which 4.2 ns in the
+  // comparison). Bits above 41 are padding that passes the lower result.
+  function automatic logic greater(input logic [41:0] a, input logic [41:0] b);
+    logic [63:0] gt;
+    logic [63:0] eq;
+    gt = '0;
+    eq = '1;
+    for (int i = 0; i < 42; i++) begin
+      gt[i] = a[i] & ~b[i];
+      eq[i] = ~(a[i] ^ b[i]);
+    end
+    for (int step = 1; step < 64; step = step * 2) begin
+      for (int i = 0; i < 64; i = i + 2 * step) begin
+        gt[i] = gt[i + step] | (eq[i + step] & gt[i]);
+        eq[i] = eq[i + step] & eq[i];
+      end
+    end
+    return gt[0];
+  endfunction
+
+  assign pick_01 = greater(report_energy[1], report_energy[0]);
+  assign pick_23 = greater(report_energy[3], report_energy[2]);
+  assign gt_20 = greater(report_energy[2], report_energy[0]);
+  assign gt_21 = greater(report_energy[2], report_energy[1]);
+  assign gt_30 = greater(report_energy[3], report_energy[0]);
+  assign gt_31 = greater(report_energy[3], report_energy[1]);
 
   always_comb begin
     case ({pick_23, pick_01})
