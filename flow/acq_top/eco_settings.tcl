@@ -24,6 +24,12 @@ set eco_skew_margin 0.10
 # With the stronger cell each round adds less delay, and the second pass no
 # longer delays leaves: eight rounds in the first pass.
 set eco_skew_rounds 8
+# Each leaf buffer takes the free stretch of row nearest to its leaf's
+# driver within this reach (um), or the leaf stays undelayed. On trial J's
+# routed database a reach of 60 um placed 87 buffers in eight rounds and
+# legalized clean, where the buffers at their drivers had failed (DPL-0036);
+# 403 leaf delays found no room within 60 um over the rounds.
+set eco_skew_reach 100
 # Leaves with registers on these ports' paths are not delayed (sign-off's
 # port skew check, 0.5 ns from the mean with macros).
 set eco_port_inputs {rx_data* rx_frame cmd_valid cmd_data* res_ready}

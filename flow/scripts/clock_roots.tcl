@@ -346,10 +346,21 @@ proc hoist_clock_gates {root_pattern threshold limit} {
 # port register on it (exclude, from port_registers) is left alone, since
 # sign-off holds port registers within 0.5 ns of their mean clock arrival
 # (run 5: the leaf delays put six command decoder port registers 0.544 ns
-# late). Returns the number of buffers inserted.
+# late). Where the level's settings give eco_skew_reach, each buffer goes
+# into a free stretch of row next to its leaf's driver (free_row_gaps),
+# else at the driver: in the top's centre corridor, at 93% of the rows
+# filled, 46 of 383 leaf buffers set at their drivers found no site within
+# the legalizer's reach once every routed cell was locked (trial J of run 6,
+# DPL-0036). A leaf with no free stretch within eco_skew_reach is left
+# undelayed and counted. Returns the number of buffers inserted.
 proc delay_capture_leaves {cell margin rounds {exclude {}}} {
   set block [ord::get_db_block]
   set inserted 0
+  set no_room 0
+  set width [[[ord::get_db] findMaster $cell] getWidth]
+  # Levels whose settings give no reach keep the buffer at the driver.
+  set gaps [info exists ::eco_skew_reach]
+  if {$gaps} { free_row_gaps }
   for {set round 0} {$round < $rounds} {incr round} {
     set leaves [dict create]
     set latest [dict create]
@@ -404,8 +415,15 @@ proc delay_capture_leaves {cell margin rounds {exclude {}}} {
         get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]
       }]
       set box [[$driver getInst] getBBox]
+      if {$gaps} {
+        set site [take_row_gap [$box xMin] [$box yMin] $width $::eco_skew_reach]
+        if {$site eq ""} { incr no_room; continue }
+        lassign $site sx sy
+      } else {
+        lassign [list [$box xMin] [$box yMin]] sx sy
+      }
       insert_buffer -buffer_cell $cell -load_pins $loads \
-        -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+        -location [list [ord::dbu_to_microns $sx] [ord::dbu_to_microns $sy]] \
         -buffer_name capture_skew_$inserted -net_name capture_skew_net_$inserted
       [[lindex [lindex $entries 0] 0] getNet] setSigType CLOCK
       incr inserted
@@ -414,7 +432,107 @@ proc delay_capture_leaves {cell margin rounds {exclude {}}} {
     puts [format "capture leaf delay round %d: %d leaves delayed" $round $padded]
     if {!$padded} break
   }
+  if {$gaps} { puts "leaf delays not placed for want of a free row site within $::eco_skew_reach um, summed over the rounds: $no_room" }
   return $inserted
+}
+
+# FREE ROW STRETCHES
+# free_row_gaps lists, for every row, the stretches between placed cells,
+# blocks and hard blockages, binned by place; take_row_gap takes the stretch
+# nearest to a point that fits a cell of the given width within a reach (um)
+# and returns the cell's lower left corner on the row's site grid, or "" if
+# there is none. The stretch keeps what the cell leaves over.
+proc free_row_gaps {} {
+  global row_gaps row_gap_bin
+  set block [ord::get_db_block]
+  set row_gap_bin [ord::microns_to_dbu 25]
+  set row_gaps [dict create]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} continue
+    lappend boxes [$inst getBBox]
+  }
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} { lappend boxes [$blockage getBBox] }
+  }
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box yMin] [$box yMax] [$box xMin] [$box xMax] [$row getSpacing] [lindex [$row getOrigin] 0]]
+  }
+  set rows [lsort -integer -index 0 $rows]
+  set row_y [lmap row $rows { lindex $row 0 }]
+  set taken [dict create]
+  foreach box $boxes {
+    set y0 [$box yMin]
+    set y1 [$box yMax]
+    # rows overlapping the box, found by bisection on the sorted row bottoms
+    set lo 0
+    set hi [llength $rows]
+    while {$lo < $hi} {
+      set mid [expr {($lo + $hi) / 2}]
+      if {[lindex $rows $mid 1] <= $y0} { set lo [expr {$mid + 1}] } else { set hi $mid }
+    }
+    for {set i $lo} {$i < [llength $rows] && [lindex $rows $i 0] < $y1} {incr i} {
+      dict lappend taken $i [list [$box xMin] [$box xMax]]
+    }
+  }
+  for {set i 0} {$i < [llength $rows]} {incr i} {
+    lassign [lindex $rows $i] y0 y1 x0 x1 pitch origin
+    set spans [expr {[dict exists $taken $i] ? [lsort -integer -index 0 [dict get $taken $i]] : {}}]
+    set x $x0
+    foreach span [concat $spans [list [list $x1 $x1]]] {
+      lassign $span s0 s1
+      if {$s0 > $x} {
+        # site-aligned start and end
+        set g0 [expr {$origin + (($x - $origin + $pitch - 1) / $pitch) * $pitch}]
+        set g1 [expr {$origin + (($s0 - $origin) / $pitch) * $pitch}]
+        if {$g1 > $g0} {
+          set key [list [expr {($g0 + $g1) / 2 / $row_gap_bin}] [expr {$y0 / $row_gap_bin}]]
+          dict lappend row_gaps $key [list $y0 $g0 $g1 $pitch]
+        }
+      }
+      set x [expr {max($x, $s1)}]
+    }
+  }
+}
+
+proc take_row_gap {x y width reach} {
+  global row_gaps row_gap_bin
+  set limit [ord::microns_to_dbu $reach]
+  set span [expr {$limit / $row_gap_bin + 1}]
+  set bx [expr {$x / $row_gap_bin}]
+  set by [expr {$y / $row_gap_bin}]
+  set best ""
+  set best_d [expr {$limit + 1}]
+  for {set ix [expr {$bx - $span}]} {$ix <= $bx + $span} {incr ix} {
+    for {set iy [expr {$by - $span}]} {$iy <= $by + $span} {incr iy} {
+      set key [list $ix $iy]
+      if {![dict exists $row_gaps $key]} continue
+      set n 0
+      foreach gap [dict get $row_gaps $key] {
+        lassign $gap gy g0 g1 pitch
+        if {$g1 - $g0 >= $width} {
+          set cx [expr {min(max($x, $g0), $g1 - $width)}]
+          set cx [expr {$g0 + (($cx - $g0) / $pitch) * $pitch}]
+          set d [expr {abs($cx - $x) + abs($gy - $y)}]
+          if {$d < $best_d} { set best_d $d; set best [list $key $n $cx $gy] }
+        }
+        incr n
+      }
+    }
+  }
+  if {$best eq ""} { return "" }
+  lassign $best key n cx gy
+  # the stretch is split round the new cell
+  lassign [lindex [dict get $row_gaps $key] $n] gy g0 g1 pitch
+  set rest [lreplace [dict get $row_gaps $key] $n $n]
+  set wx [expr {$cx + $width}]
+  set wx [expr {$g0 + (($wx - $g0 + $pitch - 1) / $pitch) * $pitch}]
+  if {$cx > $g0} { lappend rest [list $gy $g0 $cx $pitch] }
+  if {$g1 > $wx} { lappend rest [list $gy $wx $g1 $pitch] }
+  dict set row_gaps $key $rest
+  return [list $cx $gy]
 }
 
 
