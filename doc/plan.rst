@@ -81,11 +81,12 @@ Size
 
 Each partition synthesizes to 16,766 cells at ``LANES = 9``, at its estimate
 of 17,000. The top's own logic came out at 24,439 cells against the first
-estimate of 14,000 (25,049 since the sequencer change of commit adfc56a), mostly in the sequencer's four-way selection and
+estimate of 14,000 (25,049 after the sequencer change of commit adfc56a and
+25,662 after that of commit 5b42306), mostly in the sequencer's four-way selection and
 records, the cancellation unit's arithmetic and the 32-word result FIFO.
 That figure is the top's planned size from the first synthesis on. It stays
 under the ceiling of 28,000 and is neither padded nor cut. The breakdown is
-from the synthesis report of the flow at commit e5ee9c8 (macros not counted, each SRAM
+from the synthesis report of the flow at commit 5b42306 (macros not counted, each SRAM
 wrapper's output register with its unit).
 
 .. list-table::
@@ -95,8 +96,8 @@ wrapper's output register with its unit).
      - cells
      - area (um2)
    * - ``acq_sequencer``
-     - 8,090
-     - 108,400
+     - 8,649
+     - 111,500
    * - ``acq_cancel`` with its clock gate
      - 6,720
      - 82,500
@@ -125,8 +126,8 @@ wrapper's output register with its unit).
      - 25
      - 600
    * - total
-     - 25,049
-     - 378,700
+     - 25,662
+     - 381,900
 
 Memories
 --------
@@ -622,3 +623,14 @@ proved every output and register equal, and failed on a copy with one
 cross-pair comparison swapped; the bench passes unchanged. The four extra
 comparators take the top's synthesis from 24,444 to 25,049 cells (sequencer
 7,485 to 8,090).
+
+A third change followed: commit 5b42306 writes each of the six 42-bit
+comparisons as a six-level tree of (greater, equal) pairs, since synthesis
+built '>' as a borrow ripple of about twenty cells. The reason is the
+routed top of trial J (runs/closure.rst, Run 6): setup -1.70 ns at the slow
+corner on ``u_sequencer/winner_freq[13]``, 4.2 ns of it in the comparison
+ripple and 2.3 ns in the select's buffer tree. scripts/equiv_rtl.sh runs the
+same Yosys equivalence against the module at commit d7599ee; it proved
+1,261 cells equal, and failed with 6 unproven cells on a copy with one
+combine term changed. The bench passes 17 of 17 unchanged. The sequencer
+goes from 8,090 to 8,649 cells, the top from 25,049 to 25,662.

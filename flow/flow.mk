@@ -1,4 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
+# The stage scripts read the flow's home from the environment.
+export FLOW_HOME
 FLOW_BUILD := build/flow
 FLOW_THREADS := 8
 LANES ?= $(shell sed -n "s/.*parameter int LANES = \([0-9]*\).*/\1/p" rtl/acq_pkg.sv)

@@ -279,8 +279,20 @@ puts $padding_report [format "partition_sink_mean_ns %.3f\nband_sink_mean_ns %.3
 close $padding_report
 
 # LEGALIZATION
+# One free site on each side of every cell, for pin access. Where the tree's
+# buffers leave no room for that, one site on the right only: after the
+# sequencer's comparison trees (commit 5b42306) 89 of the band's 340 bins of
+# 50 um were over 90% filled at the placed stage with both sites counted,
+# and 20 cells found no place within the legalizer's reach (DPL-0036).
+proc legalize {} {
+  if {[catch {detailed_placement} result]} {
+    puts "legalization with a site on each side failed ($result): one site on the right only"
+    set_placement_padding -global -left 0 -right 1
+    detailed_placement
+  }
+}
 set_placement_padding -global -left 1 -right 1
-detailed_placement
+legalize
 global_connect
 
 # TIMING REPAIR
@@ -301,7 +313,45 @@ repair_timing -setup -setup_margin 0.3 -skip_buffer_removal
 # Hold buffers can add a load beyond the fanout limit.
 repair_design -slew_margin 40 -cap_margin 40
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
+legalize
+
+# REBUFFER CHAINS
+# The repair above can string rebuffer cells in series on a side path. After
+# commit 5b42306 it left 14 buf_1 within 40 um of each other between
+# u_cancel/_07301_ and _07331_ (2.1 ns; setup -1.26 ns on
+# u_cancel/product_qs[27] at this stage). Every rebuffer cell that another
+# feeds, or that feeds one as its only load, goes (the ECO stage removes
+# them the same way, flow/scripts/eco.tcl); setup is then repaired by sizing
+# and pin swaps only, so that no chain forms again, and hold once more.
+proc rebuffer_chain_cells {} {
+  set chain {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match *rebuffer* [$inst getName]]} continue
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm X] getNet]
+    if {$in_net eq "NULL" || $out_net eq "NULL"} continue
+    set driver [$in_net getFirstOutput]
+    set fed [expr {$driver ne "NULL" && [string match *rebuffer* [[$driver getInst] getName]]}]
+    set loads {}
+    foreach iterm [$out_net getITerms] {
+      if {![$iterm isOutputSignal]} { lappend loads [[$iterm getInst] getName] }
+    }
+    set feeds [expr {[llength $loads] == 1 && [string match *rebuffer* [lindex $loads 0]]}]
+    if {$fed || $feeds} { lappend chain $inst }
+  }
+  return $chain
+}
+set chain [rebuffer_chain_cells]
+puts "rebuffer cells in chains, removed: [llength $chain]"
+if {[llength $chain]} {
+  # An empty or unmatched list would strip every buffer: each name is looked
+  # up on its own, and a miss stops the stage.
+  remove_buffers {*}[lmap inst $chain { get_cells [string map {\\ {}} [$inst getName]] }]
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0.3 -skip_buffering -skip_last_gasp
+  repair_timing -hold -hold_margin $hold_margin
+  legalize
+}
 check_placement
 global_connect
 estimate_parasitics -placement
