@@ -684,3 +684,77 @@ removed no rebuffer chain (there was none), delayed capture leaves with
 attempt's first pass did with 438. The leaf delay therefore needs a bound
 that legalization can take, or it must give way to balancing the top's
 tree. This was not done in this session.
+
+Run 7: comparison trees, leaf delays with room, and the tree stage's chains
+---------------------------------------------------------------------------
+
+Trial J's routed top (run 6) read setup -1.704 ns before its ECO stage, on
+``u_sequencer/winner_freq[13]``. Cell by cell, from
+``u_sequencer/report_energy[131]``: 0.64 ns in the register, 4.2 ns in a
+comparison ripple of about twenty cells (a ``nor4_1`` alone 1.03 ns at a
+slew of 1.14 ns), 2.3 ns in four buffers fanning the pick out (``buf_2``,
+then three ``buf_1`` with fanouts of 7 and 8), and 2.0 ns in four cells of
+the winner register's selection. Commit 5b42306 writes each of the six
+42-bit comparisons as a tree of six levels of (greater, equal) pairs
+(reason, equivalence run and bench in its message and in doc/plan.rst).
+Synthesis: 25,662 own cells (sequencer 8,649).
+
+The ECO stage's leaf delays had failed legalization in trial J: 46 of 383
+buffers (``DPL-0036``), all inserted at the driver of a leaf that an
+earlier round had already delayed, around (1,314, 700) um, where every
+cell of the routed database is locked and the rows are about 93% full. A
+diagnostic run on trial J's routed database (the ECO stage's leaf-delay
+step and a locked legalization, nothing saved) gave the same failure for
+20 of 383. Commit 41f261b puts each leaf buffer into the free stretch of
+row nearest its driver, found from the rows and the placed cells, within
+``eco_skew_reach``; on the same database the step placed 87 buffers in
+eight rounds at a reach of 60 um and legalized with no failure (403 leaf
+delays over the rounds found no room). The top now uses a reach of 100 um;
+the partition, whose settings give none, keeps the old placement, and its
+ECO stages gave byte-equal databases when run again.
+
+The tree stage then failed its own legalization after the new synthesis
+(``DPL-0036``, 20 cells of ``u_cancel`` and ``u_rx_fifo``). Binned by 50 um
+at the placed stage, 89 of the band's 340 bins were over 90% full with a
+site of padding counted on each side of every cell. Commit 9e50ab8 falls
+back to one site of padding, on the right, where a site on each side
+leaves no room; it also removes rebuffer chains after the stage's repair,
+since the repair had strung 14 ``buf_1`` within 40 um between
+``u_cancel/_07301_`` and ``_07331_`` (2.1 ns), and then repairs setup by
+sizing and pin swaps only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (flow)
+     - run 6 (adfc56a)
+     - run 7, no chain removal
+     - run 7 (9e50ab8)
+   * - tree stage setup WNS / TNS (ns)
+     - -0.149 / -0.18
+     - -1.258 / -3.45
+     - -0.262 / -0.80
+   * - global route setup WNS / TNS (ns)
+     - -1.025 / -19.4 (trial J)
+     - -2.062 / -9.83
+     - -0.676 / -5.54
+   * - global route hold WNS slow / fast (ns)
+     - +0.017 / -0.054 (trial J)
+     - +0.082 / -0.054
+     - +0.033 / -0.053
+   * - global route wire length (um)
+     - 3,488,536 (trial J)
+     - --
+     - 3,748,284, no overflow
+   * - cells after global route
+     - --
+     - 34,032
+     - 34,033
+
+At global routing the winner registers are no longer the worst
+(``u_sequencer/winner_q[17]`` -0.30 ns in the run without chain removal).
+The worst path is the cancellation unit's product, ``u_cancel/sine_b[7]``
+to ``u_cancel/product_qs[27]`` (-0.68 ns): 1.7 ns in a line of eight
+placement buffers that repair_design strung for the sign bit's fanout, each
+driving seven loads and the next buffer, and 3.4 ns in the multiplier's
+adder cells.

@@ -204,6 +204,26 @@ propagated clocks. Area is the core area of the level.
      - 0
      - 0 (router)
      - 5,753,500
+   * - `closure`_ run 7
+     - 9e50ab8
+     - ``acq_top``
+     - tree stage (flow's figures)
+     - -0.262
+     - -0.80
+     - +0.084 / +0.050
+     - --
+     - --
+     - 5,753,500
+   * - `closure`_ run 7
+     - 9e50ab8
+     - ``acq_top``
+     - global route (flow's figures)
+     - -0.676
+     - -5.54
+     - +0.033 / -0.053
+     - 0
+     - --
+     - 5,753,500
 
 .. _lanes: lanes.rst
 .. _route: route.rst
