@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in
-it, working concrete cases through it. A second reading of the plan added
+The faults below were found in the plan before design work, each by
+working a concrete case through it; a second reading of the plan added
 three cases. Each fault below has a fix in the plan or the specification,
 and the test or run that covers it. Bench runs are named by their
 plusargs (``+test=workload`` is the run ``test=workload``). A run marked
