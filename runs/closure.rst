@@ -758,3 +758,24 @@ to ``u_cancel/product_qs[27]`` (-0.68 ns): 1.7 ns in a line of eight
 placement buffers that repair_design strung for the sign bit's fanout, each
 driving seven loads and the next buffer, and 3.4 ns in the multiplier's
 adder cells.
+
+Detailed routing of run 7 (commit 9e50ab8's flow, 8 threads) ended with no
+violation and no antenna violation in 10,418 s (2 h 54 min, one antenna
+round of 6 nets included): 30,302 violations after iteration 0, 1,877
+after iteration 4, 121 after iteration 11, and none after the first pass's
+last iteration. The ECO stage read on its extraction before any repair
+(``5_eco_before``, flow figures): setup -0.773 ns, TNS -10.3 ns (trial J:
+-1.704 / -114.0), hold +0.129 ns slow and -0.000 ns fast, 34,134 cells.
+The worst endpoints are again the winner registers
+(``u_sequencer/winner_q[17]`` -0.77 ns, ``winner_i[19]`` -0.72 ns), then
+``u_cancel/code_current[31]`` (-0.52 ns).
+
+The stage removed no rebuffer chain, moved 10 clock buffers to their loads
+and placed 39 leaf delay buffers in free row stretches (61 leaf delays found
+no room within 100 um), then its locked legalization failed on six cells
+(``DPL-0036``): four hold buffers in ``u_cancel`` and two ``rx_clk`` buffers
+that had been moved to their loads. The legalization now runs again with
+the routed cells free when the locked one fails, and every cell that it
+moves counts as touched (commit following this record). That ECO was
+started at 14:41; its result is recorded below only if it ended within
+this session.

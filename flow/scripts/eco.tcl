@@ -209,9 +209,19 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
-detailed_placement
+# Where the rows round a new or moved cell are full, the locked legalization
+# fails (run 7: four hold buffers in u_cancel and two rx_clk buffers moved
+# to their loads, DPL-0036). It is then run again with the routed cells
+# free; those it moves count as touched below and lose their wires.
+set relocked 0
+if {[catch {detailed_placement} result]} {
+  puts "legalization with the unchanged cells locked failed ($result): again with them free"
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  set relocked 1
+  detailed_placement
+}
 foreach inst $locked { $inst setPlacementStatus PLACED }
-puts "cells locked during legalization: [llength $locked]"
+puts "cells locked during legalization: [expr {$relocked ? 0 : [llength $locked]}]"
 check_placement
 global_connect
 
