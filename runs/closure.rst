@@ -760,10 +760,11 @@ driving seven loads and the next buffer, and 3.4 ns in the multiplier's
 adder cells.
 
 Detailed routing of run 7 (commit 9e50ab8's flow, 8 threads) ended with no
-violation and no antenna violation in 10,418 s (2 h 54 min, one antenna
-round of 6 nets included): 30,302 violations after iteration 0, 1,877
-after iteration 4, 121 after iteration 11, and none after the first pass's
-last iteration. The ECO stage read on its extraction before any repair
+violation and no antenna violation in 10,418 s (2 h 54 min with its
+antenna rounds): the first pass went from 30,302 violations after
+iteration 0 to 1,877 after iteration 4, 121 after iteration 11 and none
+after iteration 14; the two passes after antenna repair began at 4,858 and
+493 violations and each ended at none. The ECO stage read on its extraction before any repair
 (``5_eco_before``, flow figures): setup -0.773 ns, TNS -10.3 ns (trial J:
 -1.704 / -114.0), hold +0.129 ns slow and -0.000 ns fast, 34,134 cells.
 The worst endpoints are again the winner registers

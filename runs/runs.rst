@@ -224,6 +224,16 @@ propagated clocks. Area is the core area of the level.
      - 0
      - --
      - 5,753,500
+   * - `closure`_ run 7
+     - 9e50ab8
+     - ``acq_top``
+     - detailed route, before the ECO stage (flow's figures on the extraction)
+     - -0.773
+     - -10.3
+     - +0.129 / -0.000
+     - 0
+     - 0 (router)
+     - 5,753,500
 
 .. _lanes: lanes.rst
 .. _route: route.rst
