@@ -34,24 +34,27 @@ skew and clock slew), electrical, grid and IR passing in a sign-off run
 that was still partial when recorded
 (runs/signoff_acq_top_chain_trial_partial.txt).
 
-Run 6 (runs/closure.rst) took two causes of that trial's misses out.
-The sequencer's four-way selection now makes one 42-bit comparison
-before its pick instead of two in series (commit adfc56a, same function:
-equivalence run and bench in its message), and the top's global routing
-no longer withholds tracks on the top metals, where 0.1 withheld had sent
-band nets round the partitions (4.4 mm for a net of 1.3 mm). The top's
-tree stage read setup -0.149 ns (flow figure; -0.838 ns in the release
-attempt) and its global routing -0.857 ns with no overflow. With no
-tracks withheld on Metal4 and Metal5 either, detailed routing did not
-converge in over three hours (2 violations left), so commit 980ac95 keeps
-0.1 there; a trial with that setting routed its first pass clean in 96
-minutes. Routed whole, that trial read setup -1.704 ns before the ECO
-stage (flow figure), whose leaf delays (383 buffers) then failed
-legalization again. The partition's sign-off in that run again ended OPEN on its
-mutant bars alone (runs/signoff_acq_corr_e5ee9c8.txt, recorded in
-runs/signoff.csv; the top's rows there are still run 5's). No top layout
-of run 6 reached the ECO stage or sign-off, so the figures below stay
-those of run 5.
+Run 6 (runs/closure.rst) took two causes of that trial's misses out: the
+sequencer compares all six pairs of energies side by side (commit
+adfc56a), and the top's global routing no longer withholds tracks on the
+top metals (commit 980ac95 keeps 0.1 on Metal4 and Metal5 only). A trial
+of it routed clean but read setup -1.704 ns before the ECO stage (flow
+figure), 4.2 ns of the worst path in a 42-bit comparison ripple, and the
+ECO's leaf delays then failed legalization.
+
+Run 7 (runs/closure.rst) builds each comparison as a six-level tree
+(commit 5b42306, proved equal by scripts/equiv_rtl.sh, bench unchanged),
+puts the ECO's leaf delay buffers into free row stretches (commit
+41f261b), and gives the tree stage a fallback padding and the removal of
+rebuffer chains (commit 9e50ab8). Its figures, all the flow's: tree stage
+-0.262 ns, global routing -0.676 ns with no overflow, detailed routing
+clean in 2 h 54 min, and setup -0.773 ns (TNS -10.3 ns) with hold -0.000 ns
+at the fast corner before the ECO stage. That ECO's locked legalization
+failed on six cells; the stage now legalizes again with the routed cells
+free when that happens (commit 5bf9802). No layout of run 6 or run 7 has
+been through sign-off, so the figures below stay those of run 5, and the
+partition's are those of its whole run at commit e5ee9c8
+(runs/signoff_acq_corr_e5ee9c8.txt).
 
 ## Targets
 
@@ -74,7 +77,7 @@ estimates in that respect.
 | cancellation pass | at most 2,080 cycles | 2,056 cycles (`FIGURE cancel_pass_cycles`) | bench `test=workload` |
 | decision path | at most 18 cycles | 12 cycles; an assertion holds 18 in every bench run | bench, every run |
 | cells per partition | about 17,000 (`LANES` 8 to 14) | 16,766 at `LANES = 9` | sign-off, `acq_corr` |
-| top's own cells | ceiling 28,000 | 24,444 at synthesis (25,049 since commit adfc56a, flow's synthesis) | sign-off, `acq_top` |
+| top's own cells | ceiling 28,000 | 24,444 at synthesis (25,662 since commit 5b42306, flow's synthesis) | sign-off, `acq_top` |
 | partition utilization | 52% within two points, routed | 53.4% | own floorplan report |
 | outline | 2:1 | 3,425.28 x 1,712.34 um (2.0004) | own floorplan report |
 | channels between partitions | at most 30 um | 29.76 um | own floorplan report |
@@ -133,7 +136,10 @@ cancellation unit, for a -2.10 ns setup path in the top's tree-stage report
 (same function, doc/plan.rst, RTL freeze). A second, commit adfc56a, makes
 the sequencer's four-way selection compare all six pairs side by side, for
 the -0.409 ns winner path of the chain trial (same function, proved by a
-Yosys equivalence run, doc/plan.rst).
+Yosys equivalence run, doc/plan.rst). A third, commit 5b42306, writes the
+six comparisons as trees of (greater, equal) pairs, for the -1.70 ns winner
+path of run 6's routed trial (same function, proved by
+scripts/equiv_rtl.sh, doc/plan.rst).
 
 ## Tools
 
