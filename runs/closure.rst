@@ -778,5 +778,10 @@ no room within 100 um), then its locked legalization failed on six cells
 that had been moved to their loads. The legalization now runs again with
 the routed cells free when the locked one fails, and every cell that it
 moves counts as touched (commit following this record). That ECO was
-started at 14:41; its result is recorded below only if it ended within
-this session.
+started at 14:41 on the same routed database. Its repair (flow figures,
+new nets on wire-load estimates) ended with setup +0.086 ns against the
+0.05 ns margin (34 cells resized, 7 pin swaps) and hold +0.040 ns after 38
+hold buffers; the locked legalization failed as before, and the free one
+placed every cell with 225.8 um of displacement in all and 16.1 um at most.
+389 nets were touched by the repair, 2,169 with the nets of extended paths,
+and went to incremental detailed routing.
