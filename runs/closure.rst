@@ -785,3 +785,9 @@ hold buffers; the locked legalization failed as before, and the free one
 placed every cell with 225.8 um of displacement in all and 16.1 um at most.
 389 nets were touched by the repair, 2,169 with the nets of extended paths,
 and went to incremental detailed routing.
+
+That ECO's incremental detailed routing went from 11,824 violations after
+iteration 0 to 683 after iteration 4 and 291 after iteration 8. It had not
+converged when this session's work ended at 15:20, so it was stopped. It
+and the stages after it (the second ECO pass, fill, GDS and sign-off) are
+the next run of the flow at this commit.
