@@ -788,6 +788,142 @@ and went to incremental detailed routing.
 
 That ECO's incremental detailed routing went from 11,824 violations after
 iteration 0 to 683 after iteration 4 and 291 after iteration 8. It had not
-converged when this session's work ended at 15:20, so it was stopped. It
-and the stages after it (the second ECO pass, fill, GDS and sign-off) are
-the next run of the flow at this commit.
+converged when that session's work ended at 15:20, so it was stopped.
+
+Run 7 to GDS and sign-off (flow of commit 729f9b3)
+--------------------------------------------------
+
+``make gds-top`` in the working build then ran both ECO passes, the final
+stage and GDS from run 7's routed database (15:47 to 20:03, 8 threads,
+sharing the cores with the release attempt below). ``signoff run`` on the
+top followed (20:03 to 20:28, ``-j 8 --record``;
+runs/signoff_acq_top_run7.txt), then ``make scan-shift``, ``make
+own-reports`` (runs/own_reports_run7.txt) and ``make picture`` (runs/acq_top_routed.png,
+runs/acq_corr_routed.png, and runs/acq_top_units.png, run 7's placed top coloured by unit).
+
+First ECO pass (``5_eco``, 7,049 s). Its repair is the one recorded above
+(setup +0.086 ns and hold +0.040 ns on the flow's estimates). Incremental
+detailed routing of the 2,169 nets ended clean after 17 iterations (11,824
+violations after iteration 0), antenna repair mended 10 nets, and a second
+routing round went from 684 violations to none in 7 iterations. The
+extraction of the result (flow figures) read setup -0.062 ns on 3
+endpoints (``u_cancel/product_qs[27]``, ``[28]``), hold -0.180 ns slow and
+-0.091 ns fast, on scan inputs (``SCD``) and data inputs of
+``u_cancel/code_current`` and its neighbours, whose clock leaves the pass
+had delayed.
+
+Second ECO pass (``5_eco2``, 8,274 s). It moved nine clock drivers to the
+centre of their loads, 200 to 348 um each, among them three of the first
+pass's leaf delay buffers in ``u_cancel`` (``capture_skew_34`` to ``_37``),
+which the first pass had put into free row stretches near their drivers.
+``repair_design`` buffered 34 nets with 10 buffers, setup repair reached
++0.051 ns by two pin swaps and hold repair +0.041 ns with 24 buffers, all
+on estimates; the locked legalization passed. 1,868 nets were routed
+again: 10,215 violations after iteration 0, clean after 22 iterations; 14
+antenna nets repaired; the last round clean after 15 iterations.
+
+Sign-off of run 7's layout: SIGNOFF FAIL at ``acq_top``, with ``clocks``
+failed and ``slack``, ``mutants`` and ``levels`` open. Every other check
+passes, DRC (its check ended 1,464 s into the run), LVS, grid, IR, antenna,
+electrical, routing and the gate-level simulation among them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 5 (sign-off)
+     - run 7, before the second pass (flow)
+     - run 7 (sign-off)
+   * - setup WNS / TNS, slow, func (ns)
+     - -0.080 / -0.46
+     - -0.062 / -0.11
+     - -1.202 / -21.73 (36 endpoints)
+   * - hold WNS slow / fast (ns)
+     - -- / -0.053
+     - -0.180 / -0.091
+     - -0.144 / -0.084
+   * - clock pin slew, typical (ps)
+     - 171 on 21 pins
+     - --
+     - 174 on 7 pins
+   * - cell area (um2)
+     - 533,325
+     - --
+     - 548,145
+   * - wire length (um)
+     - 2,650,530
+     - --
+     - 3,058,210
+   * - power (mW, estimate)
+     - 129.7
+     - --
+     - 129.4
+
+Causes, read from sign-off's paths and the databases before and after the
+second pass:
+
+- Setup. The worst path runs from ``u_cmd_decoder/energy_shift[1]`` to
+  ``u_sequencer/threshold_full[22]``. Its time goes into three weak cells
+  on long nets: ``u_sequencer/_09374_`` (``inv_1``, 192 fF, 1.32 ns),
+  ``fanout16006`` (``buf_1``, 204 fF, 1.28 ns) and ``fanout16056``
+  (``buf_1``, 268 fF, a slew of 1.69 ns, 1.50 ns). ``fanout16056`` does not
+  exist in ``5_eco.odb``: the second pass's ``repair_design`` inserted it,
+  taking 10 of the loads of ``net16005`` over a span of 796 um (half the
+  perimeter of its pins). The pass's repair times new nets by wire-load
+  models (``EST-0027``, "no estimated parasitics"), not by their placed
+  length, so it saw a fast buffer where the extraction sees 268 fF on a
+  ``buf_1``. The same blindness let the first pass end at -0.062 ns where it
+  estimated +0.086 ns.
+- Hold and clock slew. The three worst hold misses end at
+  ``u_cancel/_12557_`` and ``_12561_`` (``code_next`` registers), clocked
+  0.5 to 0.6 ns later than their launching ``winner_code1`` registers. They
+  and the seven pins over the typical slew limit (``u_cancel/_12561_/CLK``
+  at 174 ps) hang on the leaf delay buffers that the second pass moved 263
+  to 300 um from their drivers to their loads' centre, which leaves a long
+  input wire behind each of them.
+
+Both causes sit in the ECO script, not in the routed design before it: the
+second pass must time new nets by their placement (``estimate_parasitics
+-placement`` for the nets that the SPEF lacks, or the repair's nets judged
+after incremental global routing), and it must not move a leaf delay buffer
+that an earlier pass placed. Neither change was made or tried in this
+session.
+
+The own reports on that layout (runs/own_reports_run7.txt): flat timing
+equals sign-off (setup -1.202 ns, hold -0.144 / -0.084 ns, shift setup
++0.275 ns); the per-lane capture budget passes at both corners (data minus
+clock +0.003 to +0.535 ns slow, -0.024 to +0.185 ns fast), ``rx_fclk`` skew
+0.245 ns, every SRAM read and the floorplan (partition utilization 53.6%,
+channels 29.76 um) pass, IR sums 0.305% (``VDD``) and 0.332% (``VSS``). The
+``core_clk`` report fails: skew over the chip 1.497 ns (0.8 ns), 0.301 ns
+inside each partition (0.2 ns), pin to partition pin 1.505 to 1.552 ns
+(1.4 ns), insertion 3.37 to 3.43 ns in the partitions and 4.19 ns at the
+top's own sinks (5.1 ns). The scan shift simulation passes for every chain
+of both levels (8 top chains of 1,740 to 1,742 flops, resets released and
+asserted; 2 partition chains) and fails as it must on its broken copy.
+
+Release attempt at commit 729f9b3
+---------------------------------
+
+``make signoff THREADS=4 SIGNOFF_FLAGS=--record`` ran from a clean clone of
+commit 729f9b3 with an empty ``HOME`` (15:47, cores 0 to 10). The partition
+was built and signed off OPEN on its mutant bars alone, with the figures of
+its earlier whole runs (setup +0.846 ns, hold +0.046 ns, 23 of 30 mutants,
+12 of 20 in control logic; runs/signoff_acq_corr_729f9b3.txt); its record
+left runs/signoff.csv unchanged. The top's flow gave byte-equal databases
+to run 7's at the tree stage (``4_cts.odb``), after detailed routing
+(``5_drt.odb``, 2 h 35 min there) and after the first ECO pass
+(``5_eco.odb``), so the working build's run 7 is what a clean checkout of
+this commit builds up to that point. The attempt was stopped at 20:23 in
+its second ECO pass, since it could not reach sign-off before the
+session's work had to land, and since that pass is the one whose result
+failed above. No release was made.
+
+The whole run takes about 7 hours at this flow: partition 30 minutes, the
+top to global routing 40 minutes, detailed routing 2 h 35 min, the two ECO
+passes about 3.5 hours (1 h 13 min for the first in the release attempt,
+2 h 18 min for the second in the working build on shared cores; each
+routes about 1,800 nets again, mostly the nets with extended paths), GDS
+and sign-off 30 minutes. It does not fit one session
+as the flow stands; the ECO passes' routing is where the time can be won.
+

@@ -235,6 +235,37 @@ propagated clocks. Area is the core area of the level.
      - 0 (router)
      - 5,753,500
 
+   * - `closure`_ run 7
+     - 729f9b3
+     - ``acq_top``
+     - first ECO pass, extracted (flow's figures)
+     - -0.062
+     - -0.11
+     - -0.180 / -0.091
+     - --
+     - 0 (router)
+     - 5,753,500
+   * - `closure`_ run 7
+     - 729f9b3
+     - ``acq_top``
+     - second ECO pass, GDS; sign-off (runs/signoff_acq_top_run7.txt), FAIL: clocks; open: slack, mutants, levels
+     - -1.202
+     - -21.73
+     - -0.144 / -0.084
+     - --
+     - 0 (sign-off)
+     - 5,753,500
+   * - `closure`_ release attempt
+     - 729f9b3
+     - ``acq_corr``
+     - clean checkout, whole run (runs/signoff_acq_corr_729f9b3.txt), OPEN: mutants; the top byte-equal to run 7 up to the first ECO pass, stopped in the second
+     - +0.846
+     - 0
+     - +0.046 (sign-off's hold)
+     - --
+     - 0 (sign-off)
+     - 1,066,870
+
 .. _lanes: lanes.rst
 .. _route: route.rst
 .. _placement: placement.rst

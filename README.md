@@ -11,16 +11,17 @@ residual banks, sequencer, cancellation unit and command decoder, six SRAM
 macros, and four copies of the hardened correlator partition `acq_corr`
 (nine code-phase lanes, a code memory and an energy memory each).
 
-![acq_top after routing, with the four partitions and six SRAMs (run 4 layout)](runs/acq_top_routed.png)
+![acq_top after routing, with the four partitions and six SRAMs (run 7 layout, made by `make picture`)](runs/acq_top_routed.png)
 
 ![acq_corr after routing and fill](runs/acq_corr_routed.png)
 
 The design is **not signed off**, and release 1.0 has not been made. Both
 levels have been taken to GDS and through a whole `signoff run` each:
-`acq_corr` ends SIGNOFF OPEN on its mutant bars alone; `acq_top` ends
-SIGNOFF FAIL with setup, hold, clocks, the mutant bar and `levels` open
-(the verdict's fail comes from a pending row left for a check that now
-passes, removed since). Every open item stands in signoff/pending.
+`acq_corr` ends SIGNOFF OPEN on its mutant bars alone (clean checkout of
+commit 729f9b3); `acq_top` ends SIGNOFF FAIL on run 7's layout, with clock
+slew failed and setup, hold, the mutant bar and `levels` open
+(runs/signoff_acq_top_run7.txt). Every open item stands in
+signoff/pending.
 
 A release run (`make signoff` from a clean checkout of commit 2432520)
 signed `acq_corr` off OPEN on its mutants alone again
@@ -51,48 +52,55 @@ rebuffer chains (commit 9e50ab8). Its figures, all the flow's: tree stage
 clean in 2 h 54 min, and setup -0.773 ns (TNS -10.3 ns) with hold -0.000 ns
 at the fast corner before the ECO stage. That ECO's locked legalization
 failed on six cells; the stage now legalizes again with the routed cells
-free when that happens (commit 5bf9802). No layout of run 6 or run 7 has
-been through sign-off, so the figures below stay those of run 5, and the
-partition's are those of its whole run at commit e5ee9c8
-(runs/signoff_acq_corr_e5ee9c8.txt).
+free when that happens (commit 5bf9802). With that, run 7 went to GDS
+(flow of commit 729f9b3) and through sign-off: the first ECO pass left
+setup at -0.062 ns (flow figure), but the second pass's repair timed its
+new nets by wire-load models and inserted a `buf_1` on a 796 um net, and
+moved three leaf delay buffers 263 to 300 um to their loads, so sign-off
+reads setup -1.202 ns, hold -0.144 ns and a typical clock slew of 174 ps
+(runs/closure.rst, run 7). A release attempt from a clean checkout of
+729f9b3 built byte-equal databases to run 7's up to the first ECO pass
+and was stopped in the second; a whole run at this flow takes about 7
+hours.
 
 ## Targets
 
-Figures from one whole sign-off run of each level and the project's own
-reports on them: `acq_corr` on the tree of commit 53c6ca4
-(runs/signoff_acq_corr.txt); `acq_top` on run 5's layout, the flow at
-commit f1e73f3 to detailed routing and two passes of the routed ECO stage
-of commit a4d725b, run on the working tree after commit 4ec2190
-(runs/signoff_acq_top_run5.txt, whose rows in runs/signoff.csv are the top's;
-the partition's rows there come from run 6's whole run); own reports
-in runs/own_reports_run5.txt. Figures of the top rest on the partition's
-Liberty abstract, and the power and IR drop on the typical corner: both are
-estimates in that respect.
+Figures from one sign-off run of each level at commit 729f9b3 and the
+project's own reports on them: `acq_corr` from the release attempt's whole
+run from a clean checkout (runs/signoff_acq_corr_729f9b3.txt); `acq_top`
+from run 7's layout, built by the flow of that commit in the working build
+(byte-equal to the clean checkout's up to the first ECO pass) and signed
+off with `--record` (runs/signoff_acq_top_run7.txt, whose rows in
+runs/signoff.csv are the top's); own reports in runs/own_reports_run7.txt.
+This is not yet the one whole run from a clean checkout that the release
+needs. Figures of the top rest on the partition's Liberty abstract, and the
+power and IR drop on the typical corner: both are estimates in that
+respect.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV | 8.333 ns | `acq_corr` setup +0.844 ns, hold +0.011 ns; `acq_top` setup -0.080 ns on 15 endpoints (sequencer winner registers), TNS -0.46 ns, hold -0.053 ns on 3 scan paths | sign-off |
-| flat timing over both levels | setup and hold at least 0 | setup -0.078 ns; hold -0.053 ns at the fast corner | own report |
+| core clock, slow corner, 5% OCV | 8.333 ns | `acq_corr` setup +0.846 ns, hold +0.046 ns; `acq_top` setup -1.202 ns on 36 endpoints (`energy_shift` into the sequencer's thresholds), TNS -21.73 ns, hold -0.144 ns slow, -0.084 ns fast (u_cancel `code_next` registers) | sign-off |
+| flat timing over both levels | setup and hold at least 0 | setup -1.202 ns; hold -0.144 ns slow, -0.084 ns fast; shift setup +0.275 ns | own report |
 | search pass | at most 2,080 cycles | 2,066.7 cycles (`FIGURE search_pass_cycles`) | bench `test=workload` |
 | cancellation pass | at most 2,080 cycles | 2,056 cycles (`FIGURE cancel_pass_cycles`) | bench `test=workload` |
 | decision path | at most 18 cycles | 12 cycles; an assertion holds 18 in every bench run | bench, every run |
 | cells per partition | about 17,000 (`LANES` 8 to 14) | 16,766 at `LANES = 9` | sign-off, `acq_corr` |
-| top's own cells | ceiling 28,000 | 24,444 at synthesis (25,662 since commit 5b42306, flow's synthesis) | sign-off, `acq_top` |
-| partition utilization | 52% within two points, routed | 53.4% | own floorplan report |
+| top's own cells | ceiling 28,000 | 25,662 at synthesis | sign-off, `acq_top` |
+| partition utilization | 52% within two points, routed | 53.6% | own floorplan report |
 | outline | 2:1 | 3,425.28 x 1,712.34 um (2.0004) | own floorplan report |
 | channels between partitions | at most 30 um | 29.76 um | own floorplan report |
-| `core_clk` insertion | 5.1 ns, slow with derate | 3.30 to 3.34 ns (partitions), 3.93 ns (top's own sinks) | own clock report |
-| `core_clk` skew | 0.8 ns, slow with derate | 1.402 ns over the chip; 0.296 to 0.297 ns inside each partition (share 0.2 ns); pin to partition pin 1.425 to 1.454 ns (share 1.4 ns) | own clock report |
-| `core_clk` port registers | port skew 0.5 ns | 0.544 ns (6 of 211 command decoder registers) | sign-off |
-| clock pin slew | 150 ps, typical corner | 171 ps on 21 of 3,848 pins | sign-off |
-| `rx_fclk` skew | 0.5 ns | 0.208 ns | own clock report |
-| per-lane capture budget | within 0.6 ns either way | all 20 lane and edge figures within, at both corners (-0.095 to +0.386 ns slow, -0.054 to +0.139 ns fast) | own capture report |
-| static IR drop | 1.0% partition, 1.5% top, 2.5% per rail | partition 0.073% / 0.089%, top 0.226% / 0.307%, sums 0.299% / 0.397% (VDD / VSS) | sign-off, own sum |
-| DRC, LVS, grid, electrical | clean | clean at both levels (top DRC 0 markers) | sign-off |
-| power, bench workload | -- | 129.7 mW (top, each partition counted at 22.8 mW) | sign-off |
-| scan | every chain shifts in mode `shift` | partition 2 chains (1,260 and 1,261 flops) pass on the routed netlist; top 8 chains pass on the stitched netlist | `make scan-shift` |
+| `core_clk` insertion | 5.1 ns, slow with derate | 3.37 to 3.43 ns (partitions), 4.19 ns (top's own sinks) | own clock report |
+| `core_clk` skew | 0.8 ns, slow with derate | 1.497 ns over the chip; 0.301 to 0.302 ns inside each partition (share 0.2 ns); pin to partition pin 1.505 to 1.552 ns (share 1.4 ns) | own clock report |
+| `core_clk` port registers | port skew 0.5 ns | within (sign-off's clocks check passes it) | sign-off |
+| clock pin slew | 150 ps, typical corner | 174 ps on 7 of 3,848 pins (loads of moved leaf delay buffers) | sign-off |
+| `rx_fclk` skew | 0.5 ns | 0.245 ns | own clock report |
+| per-lane capture budget | within 0.6 ns either way | all 20 lane and edge figures within, at both corners (+0.003 to +0.535 ns slow, -0.024 to +0.185 ns fast) | own capture report |
+| static IR drop | 1.0% partition, 1.5% top, 2.5% per rail | partition 0.073% / 0.089%, top 0.232% / 0.243%, sums 0.305% / 0.332% (VDD / VSS) | sign-off, own sum |
+| DRC, LVS, grid, electrical | clean | clean at both levels (top on run 7's layout) | sign-off |
+| power, bench workload | -- | 129.4 mW (top, each partition counted at 22.8 mW) | sign-off |
+| scan | every chain shifts in mode `shift` | partition 2 chains (1,260 and 1,261 flops) and top 8 chains (1,740 to 1,742 flops, resets released and asserted) pass on the routed netlists | `make scan-shift` |
 | coverage | 90% of lines and branches | top 99.55% lines, 97.24% branches; partition 100% and 96.82% | CI |
-| mutants | 85% (control 70%) | `acq_top` 24 of 30, control 17 of 20; `acq_corr` 24 of 30, control 12 of 20 | sign-off |
+| mutants | 85% (control 70%) | `acq_top` 24 of 30, control 17 of 20; `acq_corr` 23 of 30, control 12 of 20 | sign-off |
 | sign-off | SIGNOFF PASS at both levels | `acq_corr` OPEN (mutants); `acq_top` FAIL | sign-off |
 
 ## What is closed and what is open
@@ -112,20 +120,22 @@ budget, `rx_fclk` skew, SRAM reads and floorplan pass the own reports.
 
 Open, each with a row in signoff/pending or a line in runs/closure.rst:
 
-- setup at the top, -0.080 ns on 15 endpoints, where the sequencer's
-  winner registers are clocked before the register that feeds them (it was
-  -0.416 ns before the ECO stage delayed their leaves);
-- hold -0.053 ns on 3 scan paths into those delayed leaves, port skew of
-  command decoder registers (0.544 ns) and clock slew at the typical corner
-  (171 ps), all three from the ECO's leaf delays;
+- setup at the top, -1.202 ns on 36 endpoints, and hold, -0.144 ns slow
+  and -0.084 ns fast on 3 to 9 endpoints, both made by the second ECO
+  pass on run 7 (a repair that times new nets by wire-load models, and
+  leaf delay buffers moved to their loads); before that pass the flow read
+  setup -0.062 ns;
+- clock slew at the typical corner (174 ps on 7 pins), from the same moved
+  leaf delay buffers;
 - the mutant bars of both levels, after three added tests each, and the
   top's `levels` check, which waits for the partition's PASS;
-- in the own reports: the `core_clk` skew over the chip and its shares,
-  which the leaf delays made worse, and flat hold.
+- in the own reports: the `core_clk` skew over the chip (1.497 ns) and its
+  shares, and flat timing, which equals sign-off's;
+- the release: a whole `make signoff` takes about 7 hours at this flow,
+  most of it in the two ECO passes' routing, and did not fit a session.
 
-The leaf delay has to leave port registers alone, use a stronger cell and
-judge the routed wire, or give way to balancing the top's tree as a whole
-(runs/closure.rst, run 5).
+The ECO's second pass has to time new nets by their placement and leave an
+earlier pass's leaf delays where they are (runs/closure.rst, run 7).
 
 ## RTL freeze
 
