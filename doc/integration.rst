@@ -225,7 +225,7 @@ arrival for skew, with the trunk up to the last common pin credited. The
 fast corner is reported for information. Insertion is the latest arrival in
 each group of sinks. The figures come from the clock report on the routed
 netlists and parasitics of both levels. The mean arrival comes from the
-sign-off of the top, over its 211 port registers.
+sign-off of the top, over its 212 port registers.
 
 .. list-table::
    :header-rows: 1
@@ -532,15 +532,16 @@ Open misses
 -----------
 
 The block is not signed off. These items are open on the runs named below
-(run 5 for the top); the figures of the top rest on the partition's
-Liberty abstract and are estimates in that respect. Grid, IR drop, LVS,
-DRC and the electrical limits pass at both levels.
+(run 7 for the top, the flow of commit 729f9b3); the figures of the top
+rest on the partition's Liberty abstract and are estimates in that
+respect. Grid, IR drop, LVS, DRC and the electrical limits pass at both
+levels.
 
-A rebuild of both levels from a clean checkout of commit 2432520 (the
-release attempt in runs/closure.rst) gave a partition that signs off OPEN
-on its mutants alone (setup +0.846 ns, hold +0.046 ns), and a top that
-routed at -1.90 ns of setup and stopped in its ECO stage; the figures below
-are therefore still run 5's.
+A rebuild from a clean checkout of commit 729f9b3 (the release attempt in
+runs/closure.rst) gave a partition that signs off OPEN on its mutants
+alone (setup +0.846 ns, hold +0.046 ns), and built the top byte-equal to
+run 7 up to the first ECO pass before it was stopped; no release was
+made.
 
 .. list-table::
    :header-rows: 1
@@ -553,23 +554,24 @@ are therefore still run 5's.
    * - slack
      - ``acq_top``
      - setup in ``func`` at the slow corner, from
-       ``u_sequencer/report_energy`` into the sequencer's winner registers
+       ``u_cmd_decoder/energy_shift`` into the sequencer's threshold
+       registers, through a buffer that the second ECO pass inserted
      - |miss_setup_wns| (estimate) on |miss_setup_endpoints| endpoints,
        |miss_setup_tns| in all (estimate); flat over both levels
        |flat_setup_wns|
      - 0 ns
    * - slack
      - ``acq_top``
-     - hold at the fast corner on scan paths into winner registers whose
-       clock leaves the routed ECO delayed
-     - |miss_hold| on 3 endpoints
+     - hold into ``u_cancel`` ``code_next`` registers whose leaf delay
+       buffers the second ECO pass moved to their loads
+     - |miss_hold|, on 3 and 9 endpoints
      - 0 ns
    * - clocks
      - ``acq_top``
-     - port skew of command decoder input registers, and clock pin slew at
-       the typical corner, both on leaves that the routed ECO delayed
-     - |miss_port_skew|; |miss_clock_slew| on |miss_clock_slew_pins| pins
-     - 0.5 ns; 150 ps
+     - clock pin slew at the typical corner, on the loads of the moved leaf
+       delay buffers (port skew |miss_port_skew|)
+     - |miss_clock_slew| on |miss_clock_slew_pins| pins
+     - 150 ps
    * - mutants
      - ``acq_top``
      - mutants caught by the bench (control logic passes)
@@ -594,68 +596,70 @@ are therefore still run 5's.
      - |skew_core_slow|
      - 0.8 ns
 
-The leaf delays of the routed ECO brought setup from -0.416 ns to the
-figure above, and cost the hold, port skew, clock slew and chip skew
-misses; runs/closure.rst (run 5) says what has to change.
+Before its second ECO pass, run 7 read setup -0.062 ns (flow figure); the
+second pass's repair, which timed its new nets by wire-load models, and
+its moves of leaf delay buffers cost the setup, hold and clock slew misses
+above. runs/closure.rst (run 7) says what has to change.
 
 .. Measured figures. They come from the closure runs, not yet from a release
-   run: sign-off's whole run of the partition on the tree of 53c6ca4, its
-   whole run of the top on run 5's layout (runs/signoff_acq_top_run5.txt),
-   and the own reports on both (runs/own_reports_run5.txt).
+   run: the partition's whole sign-off run from a clean checkout of commit
+   729f9b3 (runs/signoff_acq_corr_729f9b3.txt), the top's sign-off run on
+   run 7's layout (runs/signoff_acq_top_run7.txt), and the own reports on
+   both (runs/own_reports_run7.txt).
 
-.. |cap_data0_rise_slow| replace:: -0.095 / +0.173
-.. |cap_data0_rise_fast| replace:: -0.054 / +0.058
-.. |cap_data0_fall_slow| replace:: -0.028 / +0.258
-.. |cap_data0_fall_fast| replace:: -0.021 / +0.099
-.. |cap_data1_rise_slow| replace:: -0.079 / +0.187
-.. |cap_data1_rise_fast| replace:: -0.049 / +0.063
-.. |cap_data1_fall_slow| replace:: -0.012 / +0.271
-.. |cap_data1_fall_fast| replace:: -0.016 / +0.104
-.. |cap_data2_rise_slow| replace:: +0.002 / +0.262
-.. |cap_data2_rise_fast| replace:: -0.026 / +0.086
-.. |cap_data2_fall_slow| replace:: +0.082 / +0.360
-.. |cap_data2_fall_fast| replace:: +0.013 / +0.131
-.. |cap_data3_rise_slow| replace:: +0.044 / +0.304
-.. |cap_data3_rise_fast| replace:: -0.011 / +0.099
-.. |cap_data3_fall_slow| replace:: +0.109 / +0.386
-.. |cap_data3_fall_fast| replace:: +0.022 / +0.139
-.. |cap_frame_rise_slow| replace:: -0.015 / +0.245
-.. |cap_frame_rise_fast| replace:: -0.031 / +0.080
-.. |cap_frame_fall_slow| replace:: +0.049 / +0.327
-.. |cap_frame_fall_fast| replace:: +0.002 / +0.120
-.. |skew_rx_slow| replace:: 0.208 ns
-.. |skew_rx_fast| replace:: 0.096 ns
-.. |ins_corr0_slow| replace:: 3.303 ns
-.. |ins_corr0_fast| replace:: 1.434 ns
-.. |ins_corr1_slow| replace:: 3.299 ns
-.. |ins_corr1_fast| replace:: 1.431 ns
-.. |ins_corr2_slow| replace:: 3.338 ns
-.. |ins_corr2_fast| replace:: 1.459 ns
-.. |ins_corr3_slow| replace:: 3.331 ns
-.. |ins_corr3_fast| replace:: 1.454 ns
-.. |ins_top_slow| replace:: 3.930 ns
-.. |ins_top_fast| replace:: 1.636 ns
-.. |arrival_top_slow| replace:: 2.884 ns
-.. |arrival_top_fast| replace:: 1.240 ns
-.. |skew_core_slow| replace:: 1.402 ns
-.. |skew_core_fast| replace:: 0.559 ns
+.. |cap_data0_rise_slow| replace:: +0.031 / +0.311
+.. |cap_data0_rise_fast| replace:: -0.016 / +0.106
+.. |cap_data0_fall_slow| replace:: +0.081 / +0.378
+.. |cap_data0_fall_fast| replace:: +0.009 / +0.138
+.. |cap_data1_rise_slow| replace:: +0.062 / +0.338
+.. |cap_data1_rise_fast| replace:: -0.006 / +0.114
+.. |cap_data1_fall_slow| replace:: +0.119 / +0.412
+.. |cap_data1_fall_fast| replace:: +0.022 / +0.149
+.. |cap_data2_rise_slow| replace:: +0.174 / +0.463
+.. |cap_data2_rise_fast| replace:: +0.032 / +0.151
+.. |cap_data2_fall_slow| replace:: +0.227 / +0.535
+.. |cap_data2_fall_fast| replace:: +0.059 / +0.185
+.. |cap_data3_rise_slow| replace:: +0.079 / +0.353
+.. |cap_data3_rise_fast| replace:: +0.001 / +0.119
+.. |cap_data3_fall_slow| replace:: +0.125 / +0.417
+.. |cap_data3_fall_fast| replace:: +0.025 / +0.151
+.. |cap_frame_rise_slow| replace:: +0.003 / +0.282
+.. |cap_frame_rise_fast| replace:: -0.024 / +0.097
+.. |cap_frame_fall_slow| replace:: +0.053 / +0.350
+.. |cap_frame_fall_fast| replace:: +0.002 / +0.130
+.. |skew_rx_slow| replace:: 0.245 ns
+.. |skew_rx_fast| replace:: 0.098 ns
+.. |ins_corr0_slow| replace:: 3.388 ns
+.. |ins_corr0_fast| replace:: 1.452 ns
+.. |ins_corr1_slow| replace:: 3.374 ns
+.. |ins_corr1_fast| replace:: 1.441 ns
+.. |ins_corr2_slow| replace:: 3.426 ns
+.. |ins_corr2_fast| replace:: 1.481 ns
+.. |ins_corr3_slow| replace:: 3.434 ns
+.. |ins_corr3_fast| replace:: 1.487 ns
+.. |ins_top_slow| replace:: 4.189 ns
+.. |ins_top_fast| replace:: 1.753 ns
+.. |arrival_top_slow| replace:: 2.966 ns
+.. |arrival_top_fast| replace:: 1.277 ns
+.. |skew_core_slow| replace:: 1.497 ns
+.. |skew_core_fast| replace:: 0.609 ns
 .. |ir_corr_vdd| replace:: 0.073%
 .. |ir_corr_vss| replace:: 0.089%
-.. |ir_top_vdd| replace:: 0.226%
-.. |ir_top_vss| replace:: 0.307%
-.. |ir_sum_vdd| replace:: 0.299%
-.. |ir_sum_vss| replace:: 0.397%
-.. |power_top| replace:: 129.7 mW
+.. |ir_top_vdd| replace:: 0.232%
+.. |ir_top_vss| replace:: 0.243%
+.. |ir_sum_vdd| replace:: 0.305%
+.. |ir_sum_vss| replace:: 0.332%
+.. |power_top| replace:: 129.4 mW
 .. |power_corr| replace:: 22.8 mW
-.. |miss_setup_wns| replace:: -0.080 ns
-.. |miss_setup_endpoints| replace:: 15 of 8,496
-.. |miss_setup_tns| replace:: -0.46 ns
-.. |flat_setup_wns| replace:: (-0.078 ns in the own flat timing report)
-.. |miss_clock_slew| replace:: 171 ps
-.. |miss_clock_slew_pins| replace:: 21 of 3,848
+.. |miss_setup_wns| replace:: -1.202 ns
+.. |miss_setup_endpoints| replace:: 36 of 8,496
+.. |miss_setup_tns| replace:: -21.73 ns
+.. |flat_setup_wns| replace:: (-1.202 ns in the own flat timing report)
+.. |miss_clock_slew| replace:: 174 ps
+.. |miss_clock_slew_pins| replace:: 7 of 3,848
 .. |miss_mutants_top| replace:: 24 of 30 (80%)
-.. |miss_mutants_corr| replace:: 24 of 30 (80%)
+.. |miss_mutants_corr| replace:: 23 of 30 (77%)
 .. |miss_mutants_corr_control| replace:: 12 of 20 (60%)
 .. |verdict_corr| replace:: OPEN (mutants)
-.. |miss_hold| replace:: -0.053 ns
-.. |miss_port_skew| replace:: 0.544 ns (6 of 211 registers)
+.. |miss_hold| replace:: -0.144 ns slow, -0.084 ns fast
+.. |miss_port_skew| replace:: 0.187 ns, within the limit
