@@ -1,0 +1,59 @@
+# SECOND ECO PASS AT THE TOP
+# The top's second pass is the shared one (flow/scripts/eco2.tcl) with two
+# of its steps changed. The partition keeps the shared pass unchanged: its
+# sign-off timing passes (setup +0.846 ns, hold +0.046 ns on the tree of
+# 729f9b3), and a change there would give new partition views and so a new
+# top from synthesis on.
+#
+# The first pass's script (flow/scripts/eco.tcl) and the files it reads are
+# inputs of the first pass's stage, so the second pass changes two of its
+# steps here, by wrapping the two commands that open them, and leaves the
+# first pass's database valid. Run 7's second pass is the reason for both
+# (runs/closure.rst, run 7).
+#
+# 1. Leaf delays stay where the first pass put them. Run 7's second pass
+#    moved three of them in u_cancel 263 to 300 um to their loads' centre
+#    (center_clock_drivers), which left long wires at their inputs: hold
+#    -0.144 ns at sign-off into the code_next registers behind them and
+#    174 ps of clock slew at the typical corner. They are locked while the
+#    clock drivers are centred, right after the incremental global route
+#    opens, and placed again before the repair, so that legalization
+#    treats them as any unchanged cell.
+# 2. New nets are timed by their placement. The repair read only the
+#    extraction, which has no new net, so that the resizer timed each new
+#    net by wire-load models (EST-0027), which give it no wire: run 7's
+#    second pass put a buf_1 on a fanout net of 796 um (268 fF, 1.69 ns
+#    slew, setup -1.202 ns at sign-off). The placement estimate is made
+#    first and the extraction read again over it, which restores every
+#    extracted net (the same worst slack at both corners on run 7's first
+#    pass database, runs/closure.rst) and leaves the resizer estimating,
+#    from placement, each net that it makes or changes.
+set ::eco_leaf_delays_locked {}
+
+rename global_route eco_global_route
+proc global_route {args} {
+  global build capacitance_scale
+  uplevel 1 [list eco_global_route {*}$args]
+  if {"-start_incremental" ni $args} return
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match *capture_skew_* [$inst getName]]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend ::eco_leaf_delays_locked $inst
+  }
+  puts "leaf delays of the first pass held in place: [llength $::eco_leaf_delays_locked]"
+  estimate_parasitics -placement
+  foreach corner [dict keys $capacitance_scale] {
+    read_spef -corner $corner $build/${::eco_from}_$corner.spef
+  }
+  puts "new and changed nets timed by placement, the others by the extraction of $::eco_from"
+}
+
+rename repair_design eco_repair_design
+proc repair_design {args} {
+  foreach inst $::eco_leaf_delays_locked { $inst setPlacementStatus PLACED }
+  set ::eco_leaf_delays_locked {}
+  uplevel 1 [list eco_repair_design {*}$args]
+}
+
+source flow/scripts/eco2.tcl
