@@ -28,7 +28,70 @@
 #    extracted net (the same worst slack at both corners on run 7's first
 #    pass database, runs/closure.rst) and leaves the resizer estimating,
 #    from placement, each net that it makes or changes.
+#    Run 8 showed that the plain estimate reads routed nets short here:
+#    its repair ended at +0.051 ns by estimate and the extraction read
+#    -0.749 ns, on the same fanout buffer, whose net the estimate put at
+#    165 fF and the extraction at 220 fF. Over a sample of the run's nets
+#    the extraction read 1.20 times the estimate's wire capacitance at the
+#    median and 1.40 at the 90th percentile, and with the signal wire's
+#    resistance and capacitance scaled by 1.4 the estimate read that path
+#    at -0.467 ns (runs/closure.rst, run 8). The scale is therefore measured
+#    in each run, on the database that the pass repairs: the 90th
+#    percentile of the ratio of extracted to estimated wire capacitance
+#    over every twentieth signal net of three or more pins.
 set ::eco_leaf_delays_locked {}
+
+# Wire capacitance of each named net as report_net gives it, at the
+# parasitics that the session holds.
+proc wire_capacitances {names} {
+  set values {}
+  foreach name $names {
+    sta::redirect_string_begin
+    report_net -digits 6 $name
+    set text [sta::redirect_string_end]
+    if {![regexp {Wire capacitance: ([0-9.]+)} $text -> value]} {
+      error "estimate scale: no wire capacitance for $name"
+    }
+    lappend values $value
+  }
+  return $values
+}
+
+# The signal wire's resistance and capacitance of the platform's RC
+# settings, scaled by the measured ratio for every corner (with that
+# corner's capacitance scale, as flow/scripts/common.tcl sets them).
+proc calibrate_estimates {} {
+  global platform capacitance_scale
+  set names {}
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 3} continue
+    if {[incr count] % 20 == 0} { lappend names [$net getName] }
+  }
+  set extracted [wire_capacitances $names]
+  estimate_parasitics -placement
+  set estimated [wire_capacitances $names]
+  set ratios {}
+  foreach e $extracted p $estimated {
+    if {$p > 0.002} { lappend ratios [expr {$e / $p}] }
+  }
+  if {[llength $ratios] < 100} { error "estimate scale: only [llength $ratios] nets to measure it on" }
+  set ratios [lsort -real $ratios]
+  set scale [lindex $ratios [expr {int(0.9 * [llength $ratios])}]]
+  set median [lindex $ratios [expr {[llength $ratios] / 2}]]
+  set file [open $platform/setRC.tcl]
+  set text [read $file]
+  close $file
+  if {![regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)$} $text -> ohms farads]} {
+    error "estimate scale: no signal wire line in $platform/setRC.tcl"
+  }
+  dict for {corner capacitance} $capacitance_scale {
+    set_wire_rc -signal -resistance [expr {$ohms * $scale}] \
+      -capacitance [expr {$farads * $capacitance * $scale}] -corner $corner
+  }
+  puts [format "estimate scale: extracted over estimated wire capacitance on %d nets, median %.2f, 90th percentile %.2f, applied" \
+    [llength $ratios] $median $scale]
+}
 
 rename global_route eco_global_route
 proc global_route {args} {
@@ -42,6 +105,7 @@ proc global_route {args} {
     lappend ::eco_leaf_delays_locked $inst
   }
   puts "leaf delays of the first pass held in place: [llength $::eco_leaf_delays_locked]"
+  calibrate_estimates
   estimate_parasitics -placement
   foreach corner [dict keys $capacitance_scale] {
     read_spef -corner $corner $build/${::eco_from}_$corner.spef
