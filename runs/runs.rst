@@ -114,6 +114,36 @@ propagated clocks. Area is the core area of the level.
      - 0
      - clean
      - 5,753,500
+   * - `closure`_ run 8
+     - 47b7510
+     - ``acq_top``
+     - second ECO pass by estimate (flow's figures)
+     - +0.051
+     - 0
+     - +0.041 (estimate)
+     - --
+     - --
+     - 5,753,500
+   * - `closure`_ run 8
+     - 47b7510
+     - ``acq_top``
+     - second ECO pass, GDS; sign-off (runs/signoff_acq_top_run8.txt), FAIL: electrical; open: slack, clocks, mutants, levels
+     - -0.749
+     - -6.54
+     - +0.036 (sign-off's hold)
+     - --
+     - 0 (sign-off)
+     - 5,753,500
+   * - `closure`_ trial T1
+     - 47b7510 (trial script)
+     - ``acq_top``
+     - one ECO pass by plain estimate on run 7's routed database, extracted (flow's figures)
+     - -0.321
+     - -1.31
+     - +0.056 / -0.013
+     - --
+     - 0 (router)
+     - 5,753,500
    * - `closure`_ release attempt
      - 2432520, clean checkout, ``make signoff``
      - ``acq_corr``
@@ -124,6 +154,36 @@ propagated clocks. Area is the core area of the level.
      - 0
      - clean
      - 1,066,867
+   * - `closure`_ run 8
+     - 47b7510
+     - ``acq_top``
+     - second ECO pass by estimate (flow's figures)
+     - +0.051
+     - 0
+     - +0.041 (estimate)
+     - --
+     - --
+     - 5,753,500
+   * - `closure`_ run 8
+     - 47b7510
+     - ``acq_top``
+     - second ECO pass, GDS; sign-off (runs/signoff_acq_top_run8.txt), FAIL: electrical; open: slack, clocks, mutants, levels
+     - -0.749
+     - -6.54
+     - +0.036 (sign-off's hold)
+     - --
+     - 0 (sign-off)
+     - 5,753,500
+   * - `closure`_ trial T1
+     - 47b7510 (trial script)
+     - ``acq_top``
+     - one ECO pass by plain estimate on run 7's routed database, extracted (flow's figures)
+     - -0.321
+     - -1.31
+     - +0.056 / -0.013
+     - --
+     - 0 (router)
+     - 5,753,500
    * - `closure`_ release attempt
      - 2432520, clean checkout, ``make signoff``
      - ``acq_top``
@@ -254,6 +314,36 @@ propagated clocks. Area is the core area of the level.
      - -0.144 / -0.084
      - --
      - 0 (sign-off)
+     - 5,753,500
+   * - `closure`_ run 8
+     - 47b7510
+     - ``acq_top``
+     - second ECO pass by estimate (flow's figures)
+     - +0.051
+     - 0
+     - +0.041 (estimate)
+     - --
+     - --
+     - 5,753,500
+   * - `closure`_ run 8
+     - 47b7510
+     - ``acq_top``
+     - second ECO pass, GDS; sign-off (runs/signoff_acq_top_run8.txt), FAIL: electrical; open: slack, clocks, mutants, levels
+     - -0.749
+     - -6.54
+     - +0.036 (sign-off's hold)
+     - --
+     - 0 (sign-off)
+     - 5,753,500
+   * - `closure`_ trial T1
+     - 47b7510 (trial script)
+     - ``acq_top``
+     - one ECO pass by plain estimate on run 7's routed database, extracted (flow's figures)
+     - -0.321
+     - -1.31
+     - +0.056 / -0.013
+     - --
+     - 0 (router)
      - 5,753,500
    * - `closure`_ release attempt
      - 729f9b3

@@ -15,16 +15,16 @@ acq_corr,timed_endpoints,15778
 acq_corr,wire_length_um,927584
 acq_top,bench_cancel_pass_cycles,2056
 acq_top,bench_search_pass_cycles,2066.67
-acq_top,cell_area_um2,548145
+acq_top,cell_area_um2,548119
 acq_top,core_area_um2,5.7535e+06
 acq_top,die_area_um2,5.86524e+06
 acq_top,excepted_endpoints,135
 acq_top,exceptions,23
-acq_top,hold_slack_ns,-0.143773
+acq_top,hold_slack_ns,0.036443
 acq_top,max_delays_ns,24
 acq_top,period_ns,8.333
-acq_top,power_mw,129.436
-acq_top,setup_slack_ns,-1.20243
+acq_top,power_mw,129.435
+acq_top,setup_slack_ns,-0.748769
 acq_top,synth_cells,25662
 acq_top,timed_endpoints,20594
-acq_top,wire_length_um,3.05821e+06
+acq_top,wire_length_um,3.05896e+06
