@@ -532,10 +532,11 @@ Open misses
 -----------
 
 The block is not signed off. These items are open on the runs named below
-(run 7 for the top, the flow of commit 729f9b3); the figures of the top
-rest on the partition's Liberty abstract and are estimates in that
-respect. Grid, IR drop, LVS, DRC and the electrical limits pass at both
-levels.
+(run 8 for the top: run 7's databases of commit 729f9b3 up to the first
+ECO pass, then the top's second ECO pass of commit 47b7510); the figures
+of the top rest on the partition's Liberty abstract and are estimates in
+that respect. Grid, IR drop, LVS and DRC pass at both levels, and the
+electrical limits in the partition.
 
 A rebuild from a clean checkout of commit 729f9b3 (the release attempt in
 runs/closure.rst) gave a partition that signs off OPEN on its mutants
@@ -555,21 +556,25 @@ made.
      - ``acq_top``
      - setup in ``func`` at the slow corner, from
        ``u_cmd_decoder/energy_shift`` into the sequencer's threshold
-       registers, through a buffer that the second ECO pass inserted
+       registers, through two weak fanout buffers on long nets, which the
+       second ECO pass's repair judged met on a placement estimate that
+       read their nets 25 to 45% short
      - |miss_setup_wns| (estimate) on |miss_setup_endpoints| endpoints,
        |miss_setup_tns| in all (estimate); flat over both levels
        |flat_setup_wns|
      - 0 ns
-   * - slack
+   * - electrical
      - ``acq_top``
-     - hold into ``u_cancel`` ``code_next`` registers whose leaf delay
-       buffers the second ECO pass moved to their loads
-     - |miss_hold|, on 3 and 9 endpoints
-     - 0 ns
+     - capacitance at the slow corner on ``u_cancel/code_next[13]`` and
+       ``winner_code0[11]``, whose hold delay cells the second ECO pass
+       could place only 193 to 243 um away in the centre corridor
+     - 367.2 and 312.7 fF
+     - 300 fF
    * - clocks
      - ``acq_top``
-     - clock pin slew at the typical corner, on the loads of the moved leaf
-       delay buffers (port skew |miss_port_skew|)
+     - clock pin slew at the typical corner, on the loads of a leaf delay
+       buffer that the first ECO pass could place only about 300 um from
+       them (port skew |miss_port_skew|)
      - |miss_clock_slew| on |miss_clock_slew_pins| pins
      - 150 ps
    * - mutants
@@ -596,53 +601,55 @@ made.
      - |skew_core_slow|
      - 0.8 ns
 
-Before its second ECO pass, run 7 read setup -0.062 ns (flow figure); the
-second pass's repair, which timed its new nets by wire-load models, and
-its moves of leaf delay buffers cost the setup, hold and clock slew misses
-above. runs/closure.rst (run 7) says what has to change.
+Hold passes at sign-off on run 8 (+0.036 ns). Before its second ECO pass
+the top read setup -0.062 ns (flow figure); the second pass's repair, on
+a placement estimate that reads this design's routed nets short, and its
+hold delay cells placed far from their nets in the full centre corridor,
+cost the setup and capacitance misses above. runs/closure.rst (runs 7 and
+8) gives the causes and what has changed since.
 
 .. Measured figures. They come from the closure runs, not yet from a release
    run: the partition's whole sign-off run from a clean checkout of commit
    729f9b3 (runs/signoff_acq_corr_729f9b3.txt), the top's sign-off run on
-   run 7's layout (runs/signoff_acq_top_run7.txt), and the own reports on
-   both (runs/own_reports_run7.txt).
+   run 8's layout (runs/signoff_acq_top_run8.txt), and the own reports on
+   both (runs/own_reports_run8.txt).
 
-.. |cap_data0_rise_slow| replace:: +0.031 / +0.311
+.. |cap_data0_rise_slow| replace:: +0.031 / +0.312
 .. |cap_data0_rise_fast| replace:: -0.016 / +0.106
-.. |cap_data0_fall_slow| replace:: +0.081 / +0.378
-.. |cap_data0_fall_fast| replace:: +0.009 / +0.138
-.. |cap_data1_rise_slow| replace:: +0.062 / +0.338
-.. |cap_data1_rise_fast| replace:: -0.006 / +0.114
-.. |cap_data1_fall_slow| replace:: +0.119 / +0.412
-.. |cap_data1_fall_fast| replace:: +0.022 / +0.149
+.. |cap_data0_fall_slow| replace:: +0.081 / +0.379
+.. |cap_data0_fall_fast| replace:: +0.009 / +0.139
+.. |cap_data1_rise_slow| replace:: +0.066 / +0.344
+.. |cap_data1_rise_fast| replace:: -0.005 / +0.116
+.. |cap_data1_fall_slow| replace:: +0.124 / +0.417
+.. |cap_data1_fall_fast| replace:: +0.023 / +0.151
 .. |cap_data2_rise_slow| replace:: +0.174 / +0.463
 .. |cap_data2_rise_fast| replace:: +0.032 / +0.151
-.. |cap_data2_fall_slow| replace:: +0.227 / +0.535
+.. |cap_data2_fall_slow| replace:: +0.227 / +0.536
 .. |cap_data2_fall_fast| replace:: +0.059 / +0.185
-.. |cap_data3_rise_slow| replace:: +0.079 / +0.353
+.. |cap_data3_rise_slow| replace:: +0.079 / +0.354
 .. |cap_data3_rise_fast| replace:: +0.001 / +0.119
 .. |cap_data3_fall_slow| replace:: +0.125 / +0.417
 .. |cap_data3_fall_fast| replace:: +0.025 / +0.151
-.. |cap_frame_rise_slow| replace:: +0.003 / +0.282
+.. |cap_frame_rise_slow| replace:: +0.003 / +0.283
 .. |cap_frame_rise_fast| replace:: -0.024 / +0.097
-.. |cap_frame_fall_slow| replace:: +0.053 / +0.350
-.. |cap_frame_fall_fast| replace:: +0.002 / +0.130
+.. |cap_frame_fall_slow| replace:: +0.053 / +0.351
+.. |cap_frame_fall_fast| replace:: +0.002 / +0.131
 .. |skew_rx_slow| replace:: 0.245 ns
 .. |skew_rx_fast| replace:: 0.098 ns
-.. |ins_corr0_slow| replace:: 3.388 ns
-.. |ins_corr0_fast| replace:: 1.452 ns
-.. |ins_corr1_slow| replace:: 3.374 ns
-.. |ins_corr1_fast| replace:: 1.441 ns
-.. |ins_corr2_slow| replace:: 3.426 ns
-.. |ins_corr2_fast| replace:: 1.481 ns
-.. |ins_corr3_slow| replace:: 3.434 ns
-.. |ins_corr3_fast| replace:: 1.487 ns
-.. |ins_top_slow| replace:: 4.189 ns
-.. |ins_top_fast| replace:: 1.753 ns
-.. |arrival_top_slow| replace:: 2.966 ns
-.. |arrival_top_fast| replace:: 1.277 ns
-.. |skew_core_slow| replace:: 1.497 ns
-.. |skew_core_fast| replace:: 0.609 ns
+.. |ins_corr0_slow| replace:: 3.403 ns
+.. |ins_corr0_fast| replace:: 1.457 ns
+.. |ins_corr1_slow| replace:: 3.388 ns
+.. |ins_corr1_fast| replace:: 1.445 ns
+.. |ins_corr2_slow| replace:: 3.390 ns
+.. |ins_corr2_fast| replace:: 1.447 ns
+.. |ins_corr3_slow| replace:: 3.387 ns
+.. |ins_corr3_fast| replace:: 1.444 ns
+.. |ins_top_slow| replace:: 3.900 ns
+.. |ins_top_fast| replace:: 1.639 ns
+.. |arrival_top_slow| replace:: 2.965 ns
+.. |arrival_top_fast| replace:: 1.276 ns
+.. |skew_core_slow| replace:: 1.207 ns
+.. |skew_core_fast| replace:: 0.494 ns
 .. |ir_corr_vdd| replace:: 0.073%
 .. |ir_corr_vss| replace:: 0.089%
 .. |ir_top_vdd| replace:: 0.232%
@@ -651,15 +658,14 @@ above. runs/closure.rst (run 7) says what has to change.
 .. |ir_sum_vss| replace:: 0.332%
 .. |power_top| replace:: 129.4 mW
 .. |power_corr| replace:: 22.8 mW
-.. |miss_setup_wns| replace:: -1.202 ns
-.. |miss_setup_endpoints| replace:: 36 of 8,496
-.. |miss_setup_tns| replace:: -21.73 ns
-.. |flat_setup_wns| replace:: (-1.202 ns in the own flat timing report)
-.. |miss_clock_slew| replace:: 174 ps
+.. |miss_setup_wns| replace:: -0.749 ns
+.. |miss_setup_endpoints| replace:: 23 of 8,496
+.. |miss_setup_tns| replace:: -6.54 ns
+.. |flat_setup_wns| replace:: (-0.748 ns in the own flat timing report)
+.. |miss_clock_slew| replace:: 162 ps
 .. |miss_clock_slew_pins| replace:: 7 of 3,848
 .. |miss_mutants_top| replace:: 24 of 30 (80%)
 .. |miss_mutants_corr| replace:: 23 of 30 (77%)
 .. |miss_mutants_corr_control| replace:: 12 of 20 (60%)
 .. |verdict_corr| replace:: OPEN (mutants)
-.. |miss_hold| replace:: -0.144 ns slow, -0.084 ns fast
-.. |miss_port_skew| replace:: 0.187 ns, within the limit
+.. |miss_port_skew| replace:: 0.186 ns, within the limit

@@ -11,17 +11,17 @@ residual banks, sequencer, cancellation unit and command decoder, six SRAM
 macros, and four copies of the hardened correlator partition `acq_corr`
 (nine code-phase lanes, a code memory and an energy memory each).
 
-![acq_top after routing, with the four partitions and six SRAMs (run 7 layout, made by `make picture`)](runs/acq_top_routed.png)
+![acq_top after routing, with the four partitions and six SRAMs (run 8 layout, drawn by scripts/layout_picture.py as `make picture` draws it)](runs/acq_top_routed.png)
 
 ![acq_corr after routing and fill](runs/acq_corr_routed.png)
 
 The design is **not signed off**, and release 1.0 has not been made. Both
 levels have been taken to GDS and through a whole `signoff run` each:
 `acq_corr` ends SIGNOFF OPEN on its mutant bars alone (clean checkout of
-commit 729f9b3); `acq_top` ends SIGNOFF FAIL on run 7's layout, with clock
-slew failed and setup, hold, the mutant bar and `levels` open
-(runs/signoff_acq_top_run7.txt). Every open item stands in
-signoff/pending.
+commit 729f9b3); `acq_top` ends SIGNOFF FAIL on run 8's layout, with
+capacitance on two nets failed and setup, clock slew, the mutant bar and
+`levels` open (runs/signoff_acq_top_run8.txt). Every open item, and the
+failed one, stands in signoff/pending.
 
 A release run (`make signoff` from a clean checkout of commit 2432520)
 signed `acq_corr` off OPEN on its mutants alone again
@@ -63,15 +63,29 @@ reads setup -1.202 ns, hold -0.144 ns and a typical clock slew of 174 ps
 and was stopped in the second; a whole run at this flow takes about 7
 hours.
 
+Run 8 (runs/closure.rst) changed only the top's second ECO pass (commit
+47b7510): it keeps the first pass's leaf delays in place and times new
+nets by placement. On run 7's first-pass database it gives sign-off setup
+-0.749 ns (TNS -6.54 ns on 23 endpoints), hold +0.036 ns and a typical
+clock slew of 162 ps on 7 pins, but two nets fail the 300 fF capacitance
+limit (367 and 313 fF): the pass's hold repair put a delay cell on each
+193 to 243 um from the net's driver, since the centre corridor's rows have
+no room nearer. The setup miss comes from the placement estimate reading
+the path's routed nets 25 to 45% short; the second pass now scales its
+estimate by the ratio it measures against the extraction (commit
+89b80e9), which has been judged on its repair alone, not yet routed.
+
 ## Targets
 
-Figures from one sign-off run of each level at commit 729f9b3 and the
-project's own reports on them: `acq_corr` from the release attempt's whole
-run from a clean checkout (runs/signoff_acq_corr_729f9b3.txt); `acq_top`
-from run 7's layout, built by the flow of that commit in the working build
-(byte-equal to the clean checkout's up to the first ECO pass) and signed
-off with `--record` (runs/signoff_acq_top_run7.txt, whose rows in
-runs/signoff.csv are the top's); own reports in runs/own_reports_run7.txt.
+Figures from one sign-off run of each level and the project's own
+reports on them: `acq_corr` from the release attempt's whole run from a
+clean checkout of commit 729f9b3 (runs/signoff_acq_corr_729f9b3.txt);
+`acq_top` from run 8's layout, built in the working build by the flow of
+commit 47b7510 (run 7's databases of commit 729f9b3 up to the first ECO
+pass, byte-equal to a clean checkout's, then the top's second pass of
+47b7510) and signed off with `--record` (runs/signoff_acq_top_run8.txt,
+whose rows in runs/signoff.csv are the top's); own reports in
+runs/own_reports_run8.txt.
 This is not yet the one whole run from a clean checkout that the release
 needs. Figures of the top rest on the partition's Liberty abstract, and the
 power and IR drop on the typical corner: both are estimates in that
@@ -79,8 +93,8 @@ respect.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV | 8.333 ns | `acq_corr` setup +0.846 ns, hold +0.046 ns; `acq_top` setup -1.202 ns on 36 endpoints (`energy_shift` into the sequencer's thresholds), TNS -21.73 ns, hold -0.144 ns slow, -0.084 ns fast (u_cancel `code_next` registers) | sign-off |
-| flat timing over both levels | setup and hold at least 0 | setup -1.202 ns; hold -0.144 ns slow, -0.084 ns fast; shift setup +0.275 ns | own report |
+| core clock, slow corner, 5% OCV | 8.333 ns | `acq_corr` setup +0.846 ns, hold +0.046 ns; `acq_top` setup -0.749 ns on 23 endpoints (`energy_shift` into the sequencer's thresholds), TNS -6.54 ns, hold +0.036 ns | sign-off |
+| flat timing over both levels | setup and hold at least 0 | setup -0.748 ns; hold +0.101 ns slow, +0.038 ns fast; shift setup +0.281 ns | own report |
 | search pass | at most 2,080 cycles | 2,066.7 cycles (`FIGURE search_pass_cycles`) | bench `test=workload` |
 | cancellation pass | at most 2,080 cycles | 2,056 cycles (`FIGURE cancel_pass_cycles`) | bench `test=workload` |
 | decision path | at most 18 cycles | 12 cycles; an assertion holds 18 in every bench run | bench, every run |
@@ -89,14 +103,14 @@ respect.
 | partition utilization | 52% within two points, routed | 53.6% | own floorplan report |
 | outline | 2:1 | 3,425.28 x 1,712.34 um (2.0004) | own floorplan report |
 | channels between partitions | at most 30 um | 29.76 um | own floorplan report |
-| `core_clk` insertion | 5.1 ns, slow with derate | 3.37 to 3.43 ns (partitions), 4.19 ns (top's own sinks) | own clock report |
-| `core_clk` skew | 0.8 ns, slow with derate | 1.497 ns over the chip; 0.301 to 0.302 ns inside each partition (share 0.2 ns); pin to partition pin 1.505 to 1.552 ns (share 1.4 ns) | own clock report |
+| `core_clk` insertion | 5.1 ns, slow with derate | 3.39 to 3.40 ns (partitions), 3.90 ns (top's own sinks) | own clock report |
+| `core_clk` skew | 0.8 ns, slow with derate | 1.207 ns over the chip; 0.302 ns inside each partition (share 0.2 ns); pin to partition pin 1.518 to 1.530 ns (share 1.4 ns) | own clock report |
 | `core_clk` port registers | port skew 0.5 ns | within (sign-off's clocks check passes it) | sign-off |
-| clock pin slew | 150 ps, typical corner | 174 ps on 7 of 3,848 pins (loads of moved leaf delay buffers) | sign-off |
+| clock pin slew | 150 ps, typical corner | 162 ps on 7 of 3,848 pins (loads of one leaf delay buffer about 300 um from them) | sign-off |
 | `rx_fclk` skew | 0.5 ns | 0.245 ns | own clock report |
 | per-lane capture budget | within 0.6 ns either way | all 20 lane and edge figures within, at both corners (+0.003 to +0.535 ns slow, -0.024 to +0.185 ns fast) | own capture report |
 | static IR drop | 1.0% partition, 1.5% top, 2.5% per rail | partition 0.073% / 0.089%, top 0.232% / 0.243%, sums 0.305% / 0.332% (VDD / VSS) | sign-off, own sum |
-| DRC, LVS, grid, electrical | clean | clean at both levels (top on run 7's layout) | sign-off |
+| DRC, LVS, grid, electrical | clean | DRC, LVS and grid clean at both levels; electrical clean in the partition, at the top 367.2 and 312.7 fF on two nets (limit 300 fF) | sign-off |
 | power, bench workload | -- | 129.4 mW (top, each partition counted at 22.8 mW) | sign-off |
 | scan | every chain shifts in mode `shift` | partition 2 chains (1,260 and 1,261 flops) and top 8 chains (1,740 to 1,742 flops, resets released and asserted) pass on the routed netlists | `make scan-shift` |
 | coverage | 90% of lines and branches | top 99.55% lines, 97.24% branches; partition 100% and 96.82% | CI |
@@ -115,27 +129,33 @@ synchronizer rules, clock trees with gate hoisting, wide-net splitting and
 partition leaf balancing, the power grid, routing, two passes of a routed
 ECO stage, antenna repair, fill and streaming. The partition is clean in
 every layout, timing and logic check of the sign-off. The top's power grid,
-IR drop, LVS, DRC and electrical checks are clean, and its per-lane capture
+IR drop, LVS and DRC checks are clean, its hold passes, and its per-lane capture
 budget, `rx_fclk` skew, SRAM reads and floorplan pass the own reports.
 
 Open, each with a row in signoff/pending or a line in runs/closure.rst:
 
-- setup at the top, -1.202 ns on 36 endpoints, and hold, -0.144 ns slow
-  and -0.084 ns fast on 3 to 9 endpoints, both made by the second ECO
-  pass on run 7 (a repair that times new nets by wire-load models, and
-  leaf delay buffers moved to their loads); before that pass the flow read
-  setup -0.062 ns;
-- clock slew at the typical corner (174 ps on 7 pins), from the same moved
-  leaf delay buffers;
+- setup at the top, -0.749 ns on 23 endpoints, from the second ECO pass's
+  repair, whose placement estimate read the worst path's nets 25 to 45%
+  short (run 8); the estimate is now scaled by a measured ratio, not yet
+  routed;
+- capacitance at the top, 367.2 and 312.7 fF on two nets (limit 300 fF),
+  from hold delay cells that found room only 193 to 243 um away in the
+  centre corridor (run 8);
+- clock slew at the typical corner (162 ps on 7 pins), the loads of one of
+  the first ECO pass's leaf delays, which found room only about 300 um
+  from them;
 - the mutant bars of both levels, after three added tests each, and the
   top's `levels` check, which waits for the partition's PASS;
-- in the own reports: the `core_clk` skew over the chip (1.497 ns) and its
+- in the own reports: the `core_clk` skew over the chip (1.207 ns) and its
   shares, and flat timing, which equals sign-off's;
 - the release: a whole `make signoff` takes about 7 hours at this flow,
   most of it in the two ECO passes' routing, and did not fit a session.
 
-The ECO's second pass has to time new nets by their placement and leave an
-earlier pass's leaf delays where they are (runs/closure.rst, run 7).
+The second ECO pass now holds the earlier pass's leaf delays and times new
+nets by a scaled placement estimate (commits 47b7510 and 89b80e9). The
+capacitance and clock slew misses need room for the ECO's cells near
+their nets in the centre corridor, which only the corridor's placement can
+give (runs/closure.rst, run 8).
 
 ## RTL freeze
 
