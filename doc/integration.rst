@@ -567,7 +567,7 @@ made.
      - ``acq_top``
      - capacitance at the slow corner on ``u_cancel/code_next[13]`` and
        ``winner_code0[11]``, whose hold delay cells the second ECO pass
-       could place only 193 to 243 um away in the centre corridor
+       legalized 193 to 243 um away in the full centre corridor
      - 367.2 and 312.7 fF
      - 300 fF
    * - clocks

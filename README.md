@@ -139,8 +139,9 @@ Open, each with a row in signoff/pending or a line in runs/closure.rst:
   short (run 8); the estimate is now scaled by a measured ratio, not yet
   routed;
 - capacitance at the top, 367.2 and 312.7 fF on two nets (limit 300 fF),
-  from hold delay cells that found room only 193 to 243 um away in the
-  centre corridor (run 8);
+  from hold delay cells that the locked legalization moved 193 to 243 um
+  away in the full centre corridor (run 8); the legalization now keeps
+  them within 20 um and moves neighbours instead, not yet routed;
 - clock slew at the typical corner (162 ps on 7 pins), the loads of one of
   the first ECO pass's leaf delays, which found room only about 300 um
   from them;
@@ -152,10 +153,10 @@ Open, each with a row in signoff/pending or a line in runs/closure.rst:
   most of it in the two ECO passes' routing, and did not fit a session.
 
 The second ECO pass now holds the earlier pass's leaf delays and times new
-nets by a scaled placement estimate (commits 47b7510 and 89b80e9). The
-capacitance and clock slew misses need room for the ECO's cells near
-their nets in the centre corridor, which only the corridor's placement can
-give (runs/closure.rst, run 8).
+nets by a scaled placement estimate (commits 47b7510 and 89b80e9), and
+its legalization keeps new cells near their nets by moving neighbours
+(judged at legalization only). The clock slew miss needs room for a leaf
+delay near its loads in the centre corridor (runs/closure.rst, run 8).
 
 ## RTL freeze
 
