@@ -144,6 +144,16 @@ propagated clocks. Area is the core area of the level.
      - --
      - 0 (router)
      - 5,753,500
+   * - `closure`_ run 8 fixes
+     - 46648bd
+     - ``acq_top``
+     - second ECO pass with scaled estimate and near legalization, on run 7's first-pass database, stopped before routing (flow's figures, estimate)
+     - +0.057
+     - 0
+     - +0.041 (estimate)
+     - --
+     - --
+     - 5,753,500
    * - `closure`_ release attempt
      - 2432520, clean checkout, ``make signoff``
      - ``acq_corr``
@@ -183,6 +193,16 @@ propagated clocks. Area is the core area of the level.
      - +0.056 / -0.013
      - --
      - 0 (router)
+     - 5,753,500
+   * - `closure`_ run 8 fixes
+     - 46648bd
+     - ``acq_top``
+     - second ECO pass with scaled estimate and near legalization, on run 7's first-pass database, stopped before routing (flow's figures, estimate)
+     - +0.057
+     - 0
+     - +0.041 (estimate)
+     - --
+     - --
      - 5,753,500
    * - `closure`_ release attempt
      - 2432520, clean checkout, ``make signoff``
@@ -344,6 +364,16 @@ propagated clocks. Area is the core area of the level.
      - +0.056 / -0.013
      - --
      - 0 (router)
+     - 5,753,500
+   * - `closure`_ run 8 fixes
+     - 46648bd
+     - ``acq_top``
+     - second ECO pass with scaled estimate and near legalization, on run 7's first-pass database, stopped before routing (flow's figures, estimate)
+     - +0.057
+     - 0
+     - +0.041 (estimate)
+     - --
+     - --
      - 5,753,500
    * - `closure`_ release attempt
      - 729f9b3
