@@ -501,7 +501,11 @@ Clock trees
 
 Both levels take the tree builder's H-tree with sink clusters of at most
 seven, so that the SRAM clock pin that joins a leaf afterwards keeps the
-leaf within the fanout limit of 8. Before the tree is built, each SRAM clock
+leaf within the fanout limit of 8. The tree's buffers are ``buf_4``,
+``buf_8`` and ``buf_16``; at the top the sink clusters are driven by
+``buf_8``, since the builder otherwise drove every leaf with a ``buf_16``,
+47,000 um2 in the band (runs/closure.rst, tree trial); the partition's
+leaves keep the builder's choice. Before the tree is built, each SRAM clock
 pin leaves the tree, and afterwards it joins the leaf buffer that clocks
 its own output registers.
 

@@ -79,6 +79,7 @@ set_cts_config -skip_nets [list [$capture_net getName] [$inverted_net getName]]
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
+  -sink_clustering_buffer $cts_sink_buffer \
   -distance_between_buffers $cts_buffer_distance -repair_clock_nets
 
 # CELLS BEYOND THE CORE

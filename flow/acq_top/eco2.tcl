@@ -39,17 +39,13 @@
 #    in each run, on the database that the pass repairs: the 90th
 #    percentile of the ratio of extracted to estimated wire capacitance
 #    over every twentieth signal net of three or more pins.
-# 3. New cells stay near their nets. Run 8's legalization, with the
-#    unchanged cells locked, moved the pass's delay cells up to 240 um from
-#    where the resizer had put them (u_cancel/hold16095 from 1397, 775 to
-#    1607, 790), since the centre corridor's rows had no free site nearer;
-#    it then failed on one cell but kept those moves, and the legalization
-#    with every cell free started from them. Two nets came out at 306 and
-#    361 fF of wire (runs/closure.rst, run 8). The locked legalization now
-#    moves no cell farther than eco_legalize_reach; where it fails, every
-#    cell it may move goes back to where the repair left it, so that the
-#    free legalization makes room near the nets by moving neighbours a
-#    little, and those neighbours are routed again.
+# A third change, a locked legalization bounded to 20 um with the new
+# cells put back before the free legalization where it failed (commit
+# 46648bd), was taken out again: in run 9 it let the free legalization move
+# neighbours in the full centre corridor, 877 nets were touched instead of
+# 85, and the pass's detailed routing did not converge (50,455 violations
+# after the first iteration, 15,493 after the seventh, 20 minutes an
+# iteration; runs/closure.rst, run 9).
 set ::eco_leaf_delays_locked {}
 
 # Wire capacitance of each named net as report_net gives it, at the
@@ -122,25 +118,6 @@ proc global_route {args} {
     read_spef -corner $corner $build/${::eco_from}_$corner.spef
   }
   puts "new and changed nets timed by placement, the others by the extraction of $::eco_from"
-}
-
-set ::eco_legalize_reach 20
-set ::eco_legalizations 0
-rename detailed_placement eco_detailed_placement
-proc detailed_placement {args} {
-  if {[incr ::eco_legalizations] > 1} {
-    return [uplevel 1 [list eco_detailed_placement {*}$args]]
-  }
-  set places {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} { lappend places $inst [$inst getLocation] }
-  }
-  if {[catch {uplevel 1 [list eco_detailed_placement -max_displacement $::eco_legalize_reach {*}$args]} result]} {
-    foreach {inst location} $places { $inst setLocation {*}$location }
-    puts "locked legalization within $::eco_legalize_reach um failed: [expr {[llength $places] / 2}] movable cells put back where the repair left them"
-    error $result
-  }
-  return $result
 }
 
 rename repair_design eco_repair_design

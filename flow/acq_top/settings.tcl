@@ -86,6 +86,16 @@ set core_clock_root_instance u_clock_reset/u_core_clk_mux
 set rx_clock_root_instance u_clock_reset/u_rx_clk_mux
 set cts_root_buffer sg13g2_buf_16
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# Leaf buffers. Unnamed, the tree builder drove every leaf of at most seven
+# registers with a buf_16 (649 leaves, 1,052 buffers of 45 um2 in run 7's
+# tree stage, 47,000 um2 in a band that the tree stage takes from about 70%
+# to 80 to 96% full). With buf_8 leaves a trial from run 7's stitched
+# database left 75.2% of the band's rows filled after global routing
+# instead of 77.4%, and read setup -0.500 ns (TNS -4.50 ns) there instead of
+# -0.676 ns (-5.54 ns), hold -0.052 ns at the fast corner as before, and
+# 6.5% less wire; buf_4 leaves gave 74.6%, -0.560 ns and -0.095 ns of hold
+# (runs/closure.rst, tree trial).
+set cts_sink_buffer sg13g2_buf_8
 set cts_cluster_size 7
 set cts_cluster_diameter 60
 set cts_buffer_distance 120

@@ -140,8 +140,10 @@ Open, each with a row in signoff/pending or a line in runs/closure.rst:
   routed;
 - capacitance at the top, 367.2 and 312.7 fF on two nets (limit 300 fF),
   from hold delay cells that the locked legalization moved 193 to 243 um
-  away in the full centre corridor (run 8); the legalization now keeps
-  them within 20 um and moves neighbours instead, not yet routed;
+  away in the full centre corridor (run 8); a legalization that kept them
+  within 20 um by moving neighbours left the pass's routing unconverged
+  (run 9, stopped) and was taken out again: the corridor has no room near
+  them;
 - clock slew at the typical corner (162 ps on 7 pins), the loads of one of
   the first ECO pass's leaf delays, which found room only about 300 um
   from them;
@@ -149,14 +151,18 @@ Open, each with a row in signoff/pending or a line in runs/closure.rst:
   top's `levels` check, which waits for the partition's PASS;
 - in the own reports: the `core_clk` skew over the chip (1.207 ns) and its
   shares, and flat timing, which equals sign-off's;
-- the release: a whole `make signoff` takes about 7 hours at this flow,
-  most of it in the two ECO passes' routing, and did not fit a session.
+- the release: a whole `make signoff` takes about 9 hours at this flow,
+  most of it in detailed routing and the two ECO passes' routing, and did
+  not fit a session.
 
 The second ECO pass now holds the earlier pass's leaf delays and times new
-nets by a scaled placement estimate (commits 47b7510 and 89b80e9), and
-its legalization keeps new cells near their nets by moving neighbours
-(judged at legalization only). The clock slew miss needs room for a leaf
-delay near its loads in the centre corridor (runs/closure.rst, run 8).
+nets by a scaled placement estimate (commits 47b7510 and 89b80e9). The
+clock slew and capacitance misses need room near their cells in the centre
+corridor (runs/closure.rst, runs 8 and 9, trial T2). The top's tree now
+drives its leaves with `buf_8` in place of `buf_16`, which left 2.2 points
+more of the band's rows free and read setup -0.500 ns at global routing
+instead of -0.676 ns (runs/closure.rst, tree trial); run 10 rebuilds the
+top with it in the working build.
 
 ## RTL freeze
 
