@@ -375,6 +375,36 @@ propagated clocks. Area is the core area of the level.
      - --
      - --
      - 5,753,500
+   * - `closure`_ run 9
+     - 46648bd
+     - ``acq_top``
+     - second ECO pass with the legalization bounded to 20 um, on run 7's first-pass database; repair by estimate, detailed routing stopped unconverged (15,493 violations after seven iterations)
+     - +0.057 (estimate)
+     - 0
+     - +0.041 (estimate)
+     - --
+     - 15,493 (router, stopped)
+     - 5,753,500
+   * - `closure`_ trial T2
+     - 46648bd (trial scripts)
+     - ``acq_top``
+     - one ECO pass with scaled estimate on run 7's routed database; four legalization variants, each stopped after legalization or in global routing
+     - +0.054 (estimate)
+     - 0
+     - +0.040 (estimate)
+     - --
+     - --
+     - 5,753,500
+   * - `closure`_ tree trial
+     - 6bfc724 (``buf_4`` variant: trial setting)
+     - ``acq_top``
+     - tree stage and global routing from run 7's stitched database, ``buf_8`` (``buf_4``) leaf buffers
+     - -0.500 (-0.560)
+     - -4.50 (-5.93)
+     - +0.065 / -0.052 (-0.023 / -0.095)
+     - 0 (0)
+     - --
+     - 5,753,500
    * - `closure`_ release attempt
      - 729f9b3
      - ``acq_corr``
