@@ -155,6 +155,17 @@ Open, each with a row in signoff/pending or a line in runs/closure.rst:
   most of it in detailed routing and the two ECO passes' routing, and did
   not fit a session.
 
+Run 9 (runs/closure.rst) routed the second pass with a legalization that
+kept new cells within 20 um by moving neighbours (commit 46648bd); its
+routing did not converge (15,493 violations after seven iterations) and
+was stopped, and that legalization is taken out again (commit 6bfc724).
+Trial T2 and T3 ran one ECO pass with the scaled estimate on run 7's routed
+database: every way of keeping new cells near their nets moved
+neighbours in the full corridor and stalled global or detailed routing,
+while run 8's legalization routed (T3, not finished when recorded). Run
+10, the top rebuilt with `buf_8` leaves, was in detailed routing's antenna
+rounds when these figures were written; it has no sign-off yet.
+
 The second ECO pass now holds the earlier pass's leaf delays and times new
 nets by a scaled placement estimate (commits 47b7510 and 89b80e9). The
 clock slew and capacitance misses need room near their cells in the centre
