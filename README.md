@@ -162,7 +162,9 @@ was stopped, and that legalization is taken out again (commit 6bfc724).
 Trial T2 and T3 ran one ECO pass with the scaled estimate on run 7's routed
 database: every way of keeping new cells near their nets moved
 neighbours in the full corridor and stalled global or detailed routing,
-while run 8's legalization routed (T3, not finished when recorded). Run
+while with run 8's legalization one pass routed clean but read setup
+-1.548 ns and hold -2.021 ns (T3, flow figures), from cells carried up
+to 224 um. Run
 10, the top rebuilt with `buf_8` leaves, was in detailed routing's antenna
 rounds when these figures were written; it has no sign-off yet.
 
