@@ -67,3 +67,9 @@ set hold_margin 0.05
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set min_clock_layer Metal3
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ANTENNAS
+# Each input pin's net gets a diode beside the pin (flow/scripts/global_route.tcl):
+# the abstract that the top is built on has no antenna values, so only the
+# partition can protect its gates from the top's wires.
+set input_pin_diodes 1

@@ -69,6 +69,10 @@ set min_clock_layer Metal3
 # Long nets across the band took three rounds of repair after detailed
 # routing when global routing repaired at a margin of 30.
 set antenna_margin 50
+# The routing stage's antenna rounds (56, 7 and 1 nets in run 10) took about
+# 1 h 25 min of its 3 h 12 min, and the first ECO pass checks, repairs and
+# reroutes antennas after its own routing anyway: the top leaves them to it.
+set drt_antenna_rounds 0
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # PLACEMENT

@@ -11,9 +11,12 @@ detailed_route \
 
 # ANTENNAS
 # Wires that the router lengthened can break the ratio again. Each repair
-# needs another routing pass over the touched nets.
+# needs another routing pass over the touched nets. A level whose first ECO
+# pass repairs its antennas anyway (drt_antenna_rounds 0) leaves them to it,
+# and saves a routing pass.
+if {![info exists drt_antenna_rounds]} { set drt_antenna_rounds 3 }
 check_antennas -report_file $build/reports/5_drt.antenna.rpt
-for {set round 0} {$round < 3 && [ant::antenna_violation_count] > 0} {incr round} {
+for {set round 0} {$round < $drt_antenna_rounds && [ant::antenna_violation_count] > 0} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
   check_placement
   global_connect

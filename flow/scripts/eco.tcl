@@ -257,17 +257,19 @@ dict for {name net} $touched {
 global_route -end_incremental
 
 # DETAILED ROUTING
+# The antennas are checked and repaired even where the repair touched no
+# net, since a level may leave its routing stage's antennas to this stage.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 if {[dict size $touched]} {
-  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+  detailed_route -output_drc $build/reports/$::eco_to.drc.rpt -droute_end_iter 64 -verbose 1
+}
+check_antennas -report_file $build/reports/$::eco_to.antenna.rpt
+for {set round 0} {$round < 3 && [ant::antenna_violation_count] > 0} {incr round} {
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+  check_placement
+  global_connect
   detailed_route -output_drc $build/reports/$::eco_to.drc.rpt -droute_end_iter 64 -verbose 1
   check_antennas -report_file $build/reports/$::eco_to.antenna.rpt
-  for {set round 0} {$round < 3 && [ant::antenna_violation_count] > 0} {incr round} {
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-    check_placement
-    global_connect
-    detailed_route -output_drc $build/reports/$::eco_to.drc.rpt -droute_end_iter 64 -verbose 1
-    check_antennas -report_file $build/reports/$::eco_to.antenna.rpt
-  }
 }
 
 save_stage $::eco_to

@@ -5,9 +5,16 @@ set ::clock_tree_built 1
 load_stage 4_cts
 
 # PARTITION ANTENNAS
-# A partition's abstract carries no antenna values, so every net across its
-# edge gets a diode beside the partition pin and beside each gate that the
-# partition drives.
+# A partition's abstract carries no antenna values, so the top's checker
+# sees neither the gates behind a partition's inputs nor the driver behind
+# its outputs. A partition protects its own inputs: each input pin's net
+# gets a diode beside the pin, inside the partition (below), which joins the
+# top's wire as soon as the pin's layer does. The top puts a diode beside
+# each of its gates that a partition drives, since the driver's diffusion
+# joins those gates only through the partition pin's layer. Until the
+# partition carried them, the top put its input pins' diodes beside the
+# pins, with one beside each output pin as well: 2,440 diodes, 13,200 um2
+# of them in the centre corridor, where all four partitions' pins meet.
 if {[info exists blocks]} {
   set block [ord::get_db_block]
   set diode [[ord::get_db] findMaster sg13g2_antennanp]
@@ -16,15 +23,10 @@ if {[info exists blocks]} {
     if {[[$inst getMaster] getName] ni $blocks} continue
     foreach pin [$inst getITerms] {
       set net [$pin getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      set targets [list $pin]
-      if {[$pin isOutputSignal]} {
-        foreach load [$net getITerms] {
-          if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} { lappend targets $load }
-        }
-      }
-      foreach target $targets {
-        set box [$target getBBox]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || ![$pin isOutputSignal]} continue
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
+        set box [$load getBBox]
         set cell [odb::dbInst_create $block $diode partition_diode_$count]
         $cell setLocation [$box xMin] [$box yMin]
         $cell setPlacementStatus PLACED
@@ -33,7 +35,26 @@ if {[info exists blocks]} {
       }
     }
   }
-  puts "partition diodes: $count"
+  puts "diodes beside gates that a partition drives: $count"
+  detailed_placement
+  check_placement
+  global_connect
+}
+if {[info exists input_pin_diodes] && $input_pin_diodes} {
+  set block [ord::get_db_block]
+  set diode [[ord::get_db] findMaster sg13g2_antennanp]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND}} continue
+    set box [$bterm getBBox]
+    set cell [odb::dbInst_create $block $diode input_pin_diode_$count]
+    $cell setLocation [$box xMin] [$box yMin]
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $net
+    incr count
+  }
+  puts "diodes beside input pins: $count"
   detailed_placement
   check_placement
   global_connect
