@@ -476,10 +476,20 @@ Back end as built
 The flow after placement is a sequence of the project's own OpenROAD
 stages (``flow/flow.mk``), each saving a database: scan stitching, clock
 trees with timing repair, global routing with antenna repair, detailed
-routing with up to three further antenna rounds, fill and extraction, and
-streaming to GDS with the kit's cell and SRAM layouts. The top is built on
-the routed partition's views, a LEF and one Liberty file per corner, each
-written in a session of its own from the constraints without a driving cell.
+routing (at the partition with up to three further antenna rounds; the top
+leaves its antennas to its first ECO pass, which repairs them after its
+own routing), two routed ECO passes, fill and extraction, and streaming to
+GDS with the kit's cell and SRAM layouts. The top is built on the routed
+partition's views, a LEF and one Liberty file per corner, each written in a
+session of its own from the constraints without a driving cell.
+
+The partition's abstract carries no antenna values, so neither level's
+checker sees a gate or a driver across the partition's edge. The partition
+puts a diode (``sg13g2_antennanp``) beside each of its 136 inputs, which
+joins the top's wire as soon as the pin's layer does, and the top puts one
+beside each of its own gates that a partition drives (965 in run 11). Until
+commit 9f00886 the top put the partition's input diodes, and one at each
+output pin, beside the pins in the centre corridor (1,456 diodes).
 
 Scan chains
 ~~~~~~~~~~~
