@@ -124,7 +124,8 @@ $(eval $(call STAGE,acq_top,5_grt,flow/scripts/global_route.tcl,$(TOP_BUILD)/4_c
 $(eval $(call STAGE,acq_top,5_drt,flow/scripts/detail_route.tcl,$(TOP_BUILD)/5_grt.odb))
 $(eval $(call STAGE,acq_top,5_eco,flow/scripts/eco.tcl,$(TOP_BUILD)/5_drt.odb,flow/scripts/extract.tcl flow/scripts/clock_roots.tcl flow/acq_top/eco_settings.tcl))
 $(eval $(call STAGE,acq_top,5_eco2,flow/acq_top/eco2.tcl,$(TOP_BUILD)/5_eco.odb,flow/scripts/eco2.tcl flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/clock_roots.tcl flow/acq_top/eco_settings.tcl))
-$(eval $(call STAGE,acq_top,6_final,flow/scripts/final.tcl,$(TOP_BUILD)/5_eco2.odb))
+$(eval $(call STAGE,acq_top,5_eco3,flow/acq_top/eco_shift.tcl,$(TOP_BUILD)/5_eco2.odb,flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/clock_roots.tcl flow/acq_top/eco_settings.tcl constraints/acq_top_shift.sdc))
+$(eval $(call STAGE,acq_top,6_final,flow/acq_top/final.tcl,$(TOP_BUILD)/5_eco3.odb,flow/scripts/final.tcl))
 $(eval $(call GDS,acq_top,$(SRAM_GDS) $(CORR_BUILD)/6_final.gds,$(CORR_VIEWS)/acq_corr.lef))
 
 # PARTITION VIEWS
