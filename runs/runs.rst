@@ -415,6 +415,56 @@ propagated clocks. Area is the core area of the level.
      - --
      - 0 (sign-off)
      - 1,066,870
+   * - `closure`_ trial T3
+     - 46648bd (trial scripts)
+     - ``acq_top``
+     - one ECO pass with the scaled estimate and run 8's legalization on run 7's routed database, routed clean; extracted
+     - -1.548 (flow)
+     - -41.88
+     - -2.021 / -1.601 (flow)
+     - --
+     - 0 (router)
+     - 5,753,500
+   * - `closure`_ run 10
+     - 6bfc724
+     - ``acq_top``
+     - ``buf_8`` leaves from the floorplan: detailed routing 3 h 12 min, first ECO pass extracted; stopped at the second pass
+     - -0.023 (flow)
+     - -0.023
+     - +0.020 / -0.021 (flow)
+     - 0
+     - 0 (router)
+     - 5,753,500
+   * - `closure`_ diode trial
+     - 9f00886 (A, B: trial settings)
+     - ``acq_top``
+     - global routing without the diodes at the partition pins (A), tree stage without inner ``buf_16`` (B), the partition's own input diodes from the floorplan (C)
+     - -0.438 (A), -3.168 tree stage (B), -0.531 (C)
+     - -3.89 (A), -3.95 (C)
+     - +0.016 / -0.070 (A), -0.072 / -0.110 (C)
+     - 0
+     - --
+     - 5,753,500
+   * - `closure`_ run 11
+     - 9f00886
+     - ``acq_corr``
+     - the partition with its input diodes, whole sign-off (runs/signoff_acq_corr_run11.txt), OPEN: mutants
+     - +0.845
+     - 0
+     - +0.049 (sign-off's hold)
+     - --
+     - 0 (sign-off)
+     - 1,066,870
+   * - `closure`_ run 11
+     - 9f00886
+     - ``acq_top``
+     - whole top on those views to GDS, sign-off (runs/signoff_acq_top_run11.txt): detailed routing 24 min; FAIL on two stale pending rows, open: hold in mode shift, mutants, levels
+     - +0.115
+     - 0
+     - +0.194 / -0.008 (shift, fast)
+     - 0
+     - 0 (sign-off)
+     - 5,753,495
 
 .. _lanes: lanes.rst
 .. _route: route.rst
