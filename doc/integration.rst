@@ -531,18 +531,12 @@ as the project's own reports do.
 Open misses
 -----------
 
-The block is not signed off. These items are open on the runs named below
-(run 8 for the top: run 7's databases of commit 729f9b3 up to the first
-ECO pass, then the top's second ECO pass of commit 47b7510); the figures
-of the top rest on the partition's Liberty abstract and are estimates in
-that respect. Grid, IR drop, LVS and DRC pass at both levels, and the
-electrical limits in the partition.
-
-A rebuild from a clean checkout of commit 729f9b3 (the release attempt in
-runs/closure.rst) gave a partition that signs off OPEN on its mutants
-alone (setup +0.846 ns, hold +0.046 ns), and built the top byte-equal to
-run 7 up to the first ECO pass before it was stopped; no release was
-made.
+The block is not signed off. These items are open on run 12 (the flow of
+commit 4cacb67 from the partition's floorplan to GDS, built in a trial
+folder, not yet from a clean checkout; runs/closure.rst, runs 11 and 12);
+the figures of the top rest on the partition's Liberty abstract and are
+estimates in that respect. Every timing, electrical, clock, grid, IR drop,
+LVS and DRC check of the sign-off passes at both levels.
 
 .. list-table::
    :header-rows: 1
@@ -552,31 +546,6 @@ made.
      - miss
      - figure
      - limit
-   * - slack
-     - ``acq_top``
-     - setup in ``func`` at the slow corner, from
-       ``u_cmd_decoder/energy_shift`` into the sequencer's threshold
-       registers, through two weak fanout buffers on long nets, which the
-       second ECO pass's repair judged met on a placement estimate that
-       read their nets 25 to 45% short
-     - |miss_setup_wns| (estimate) on |miss_setup_endpoints| endpoints,
-       |miss_setup_tns| in all (estimate); flat over both levels
-       |flat_setup_wns|
-     - 0 ns
-   * - electrical
-     - ``acq_top``
-     - capacitance at the slow corner on ``u_cancel/code_next[13]`` and
-       ``winner_code0[11]``, whose hold delay cells the second ECO pass
-       legalized 193 to 243 um away in the full centre corridor
-     - 367.2 and 312.7 fF
-     - 300 fF
-   * - clocks
-     - ``acq_top``
-     - clock pin slew at the typical corner, on the loads of a leaf delay
-       buffer that the first ECO pass could place only about 300 um from
-       them (port skew |miss_port_skew|)
-     - |miss_clock_slew| on |miss_clock_slew_pins| pins
-     - 150 ps
    * - mutants
      - ``acq_top``
      - mutants caught by the bench (control logic passes)
@@ -594,78 +563,69 @@ made.
      - PASS
    * - own report: ``core_clk``
      - both
-     - skew over the chip at the slow corner with derate; the pin to
-       partition pin and the skew inside each partition are over their
-       shares (1.4 ns and 0.2 ns), and the top's own sinks reach past the
-       partitions' range
+     - skew over the chip at the slow corner with derate; the skew inside
+       each partition (0.300 ns) is over its 0.2 ns share, and the top's
+       own sinks reach 0.358 ns past the partitions' range (share 0.25 ns)
      - |skew_core_slow|
      - 0.8 ns
 
-Hold passes at sign-off on run 8 (+0.036 ns). Before its second ECO pass
-the top read setup -0.062 ns (flow figure); the second pass's repair, on
-a placement estimate that reads this design's routed nets short, and its
-hold delay cells placed far from their nets in the full centre corridor,
-cost the setup and capacitance misses above. runs/closure.rst (runs 7 and
-8) gives the causes and what has changed since.
+The partition's inputs each carry an antenna diode inside the partition.
+A stricter copy of the kit's antenna deck, which sign-off does not run,
+still flags gates behind 26 of them in run 11's GDS (ratio up to 453
+against 200); sign-off's own antenna check does not judge nets into the
+partition, whose abstract has no antenna values (runs/closure.rst, run 11).
 
 .. Measured figures. They come from the closure runs, not yet from a release
-   run: the partition's whole sign-off run from a clean checkout of commit
-   729f9b3 (runs/signoff_acq_corr_729f9b3.txt), the top's sign-off run on
-   run 8's layout (runs/signoff_acq_top_run8.txt), and the own reports on
-   both (runs/own_reports_run8.txt).
+   run: the partition's sign-off run on run 11's layout
+   (runs/signoff_acq_corr_run11.txt), the top's sign-off run on run 12's
+   layout (runs/signoff_acq_top_run12.txt), and the own reports on both
+   (runs/own_reports_run12.txt).
 
-.. |cap_data0_rise_slow| replace:: +0.031 / +0.312
-.. |cap_data0_rise_fast| replace:: -0.016 / +0.106
-.. |cap_data0_fall_slow| replace:: +0.081 / +0.379
-.. |cap_data0_fall_fast| replace:: +0.009 / +0.139
-.. |cap_data1_rise_slow| replace:: +0.066 / +0.344
-.. |cap_data1_rise_fast| replace:: -0.005 / +0.116
-.. |cap_data1_fall_slow| replace:: +0.124 / +0.417
-.. |cap_data1_fall_fast| replace:: +0.023 / +0.151
-.. |cap_data2_rise_slow| replace:: +0.174 / +0.463
-.. |cap_data2_rise_fast| replace:: +0.032 / +0.151
-.. |cap_data2_fall_slow| replace:: +0.227 / +0.536
-.. |cap_data2_fall_fast| replace:: +0.059 / +0.185
-.. |cap_data3_rise_slow| replace:: +0.079 / +0.354
-.. |cap_data3_rise_fast| replace:: +0.001 / +0.119
-.. |cap_data3_fall_slow| replace:: +0.125 / +0.417
-.. |cap_data3_fall_fast| replace:: +0.025 / +0.151
-.. |cap_frame_rise_slow| replace:: +0.003 / +0.283
-.. |cap_frame_rise_fast| replace:: -0.024 / +0.097
-.. |cap_frame_fall_slow| replace:: +0.053 / +0.351
-.. |cap_frame_fall_fast| replace:: +0.002 / +0.131
-.. |skew_rx_slow| replace:: 0.245 ns
+.. |cap_data0_rise_slow| replace:: -0.107 / +0.168
+.. |cap_data0_rise_fast| replace:: -0.057 / +0.057
+.. |cap_data0_fall_slow| replace:: -0.069 / +0.226
+.. |cap_data0_fall_fast| replace:: -0.033 / +0.089
+.. |cap_data1_rise_slow| replace:: +0.023 / +0.289
+.. |cap_data1_rise_fast| replace:: -0.018 / +0.096
+.. |cap_data1_fall_slow| replace:: +0.070 / +0.356
+.. |cap_data1_fall_fast| replace:: +0.008 / +0.130
+.. |cap_data2_rise_slow| replace:: +0.104 / +0.369
+.. |cap_data2_rise_fast| replace:: +0.009 / +0.121
+.. |cap_data2_fall_slow| replace:: +0.154 / +0.442
+.. |cap_data2_fall_fast| replace:: +0.037 / +0.157
+.. |cap_data3_rise_slow| replace:: +0.083 / +0.355
+.. |cap_data3_rise_fast| replace:: +0.000 / +0.117
+.. |cap_data3_fall_slow| replace:: +0.131 / +0.423
+.. |cap_data3_fall_fast| replace:: +0.027 / +0.151
+.. |cap_frame_rise_slow| replace:: -0.081 / +0.191
+.. |cap_frame_rise_fast| replace:: -0.049 / +0.065
+.. |cap_frame_fall_slow| replace:: -0.050 / +0.242
+.. |cap_frame_fall_fast| replace:: -0.026 / +0.096
+.. |skew_rx_slow| replace:: 0.254 ns
 .. |skew_rx_fast| replace:: 0.098 ns
-.. |ins_corr0_slow| replace:: 3.403 ns
-.. |ins_corr0_fast| replace:: 1.457 ns
-.. |ins_corr1_slow| replace:: 3.388 ns
-.. |ins_corr1_fast| replace:: 1.445 ns
-.. |ins_corr2_slow| replace:: 3.390 ns
-.. |ins_corr2_fast| replace:: 1.447 ns
-.. |ins_corr3_slow| replace:: 3.387 ns
-.. |ins_corr3_fast| replace:: 1.444 ns
-.. |ins_top_slow| replace:: 3.900 ns
-.. |ins_top_fast| replace:: 1.639 ns
-.. |arrival_top_slow| replace:: 2.965 ns
-.. |arrival_top_fast| replace:: 1.276 ns
-.. |skew_core_slow| replace:: 1.207 ns
-.. |skew_core_fast| replace:: 0.494 ns
+.. |ins_corr0_slow| replace:: 3.102 ns
+.. |ins_corr0_fast| replace:: 1.357 ns
+.. |ins_corr1_slow| replace:: 3.096 ns
+.. |ins_corr1_fast| replace:: 1.353 ns
+.. |ins_corr2_slow| replace:: 3.102 ns
+.. |ins_corr2_fast| replace:: 1.357 ns
+.. |ins_corr3_slow| replace:: 3.096 ns
+.. |ins_corr3_fast| replace:: 1.352 ns
+.. |ins_top_slow| replace:: 3.460 ns
+.. |ins_top_fast| replace:: 1.461 ns
+.. |arrival_top_slow| replace:: 2.721 ns
+.. |arrival_top_fast| replace:: 1.174 ns
+.. |skew_core_slow| replace:: 1.043 ns
+.. |skew_core_fast| replace:: 0.419 ns
 .. |ir_corr_vdd| replace:: 0.073%
 .. |ir_corr_vss| replace:: 0.089%
-.. |ir_top_vdd| replace:: 0.232%
-.. |ir_top_vss| replace:: 0.243%
-.. |ir_sum_vdd| replace:: 0.305%
-.. |ir_sum_vss| replace:: 0.332%
-.. |power_top| replace:: 129.4 mW
+.. |ir_top_vdd| replace:: 0.165%
+.. |ir_top_vss| replace:: 0.168%
+.. |ir_sum_vdd| replace:: 0.239%
+.. |ir_sum_vss| replace:: 0.257%
+.. |power_top| replace:: 123.4 mW
 .. |power_corr| replace:: 22.8 mW
-.. |miss_setup_wns| replace:: -0.749 ns
-.. |miss_setup_endpoints| replace:: 23 of 8,496
-.. |miss_setup_tns| replace:: -6.54 ns
-.. |flat_setup_wns| replace:: (-0.748 ns in the own flat timing report)
-.. |miss_clock_slew| replace:: 162 ps
-.. |miss_clock_slew_pins| replace:: 7 of 3,848
 .. |miss_mutants_top| replace:: 24 of 30 (80%)
-.. |miss_mutants_corr| replace:: 23 of 30 (77%)
+.. |miss_mutants_corr| replace:: 24 of 30 (80%)
 .. |miss_mutants_corr_control| replace:: 12 of 20 (60%)
 .. |verdict_corr| replace:: OPEN (mutants)
-.. |miss_port_skew| replace:: 0.186 ns, within the limit

@@ -478,7 +478,9 @@ stages (``flow/flow.mk``), each saving a database: scan stitching, clock
 trees with timing repair, global routing with antenna repair, detailed
 routing (at the partition with up to three further antenna rounds; the top
 leaves its antennas to its first ECO pass, which repairs them after its
-own routing), two routed ECO passes, fill and extraction, and streaming to
+own routing), two routed ECO passes timed in mode func (at the top a
+third in mode shift, for the receiver FIFO's read paths, which share one
+clock only in that mode), fill and extraction, and streaming to
 GDS with the kit's cell and SRAM layouts. The top is built on the routed
 partition's views, a LEF and one Liberty file per corner, each written in a
 session of its own from the constraints without a driving cell.

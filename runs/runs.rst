@@ -465,6 +465,16 @@ propagated clocks. Area is the core area of the level.
      - 0
      - 0 (sign-off)
      - 5,753,495
+   * - `closure`_ run 12
+     - 4cacb67
+     - ``acq_top``
+     - run 11 with a third ECO pass in mode shift, to GDS, sign-off (runs/signoff_acq_top_run12.txt): OPEN, mutants and levels
+     - +0.115
+     - 0
+     - +0.201 / +0.042
+     - 0
+     - 0 (sign-off)
+     - 5,753,495
 
 .. _lanes: lanes.rst
 .. _route: route.rst
