@@ -15,7 +15,18 @@ if {[info exists blocks]} {
 read_db $build/$::env(VIEW_STAGE).odb
 
 # CONSTRAINTS
+# write_timing_model counts an input's driving cell into every arc from
+# that input, the clock's too: on run 12's top database the fast view's
+# clock-to-output arcs came out 59 ps later with the buf_4 of the top's
+# constraints than without (a scratch session writing both), and a later
+# output in a view hides hold misses where the chip uses it. The views are
+# written without driving cells: the partition's constraints leave theirs
+# out when ::writing_timing_view is set, and in this session the command is
+# a no-op for constraints that set one anyway. The chip's own drive comes
+# in where the view is used.
 set ::writing_timing_view 1
+rename set_driving_cell ""
+proc set_driving_cell {args} {}
 # A placed partition has ideal clocks and estimated wires, a routed one its
 # tree and extracted parasitics.
 if {$::env(VIEW_STAGE) eq "6_final"} {
