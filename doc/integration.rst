@@ -518,9 +518,11 @@ places and times the top's set. The partition's set serves a flat analysis.
 The Liberty files hold mode ``func`` only, with ``scan_mode`` and
 ``scan_en`` at 0. Shift is timed from the netlist, the parasitics and the
 shift constraints. The top's functional constraints drive every input from
-``sg13g2_buf_4``, and the Liberty files are written under them, so each
-input arc includes that drive. The partition's views are written with ideal
-input transitions. Both constraint files take their port budgets from the
+``sg13g2_buf_4``, but the Liberty files of both levels are written with no
+driving cell on any input (flow/scripts/abstract.tcl), since the model
+writer counts it into every arc from that input, the clock's included: on
+run 12's top database the fast view's clock-to-output arcs came out 59 ps
+later with it. The chip's own drive comes in where the views are used. Both constraint files take their port budgets from the
 mean clock arrival through the sign-off's ``at_mean_arrival`` procedure,
 which a chip-level session must provide or replace with a fixed latency.
 
