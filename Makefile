@@ -57,8 +57,10 @@ picture: route-top
 # FULL SIGN-OFF, OUTSIDE CI
 # Both levels are built to GDS; the partition's sign-off runs while the top
 # is built, and ends before the top's, whose 'levels' check reads it. The
-# project's own reports follow. A failing verdict does not stop the rest,
-# but the target fails at the end if any step failed. A release run records
+# project's own reports follow, then the scan shift simulation. A failing
+# verdict or report does not stop the rest (in the release run, commit
+# cbfbc8c, a failing own report stopped make before the scan shift), but
+# the target fails at the end if any step failed. A release run records
 # both verdicts in runs/signoff.csv: make signoff SIGNOFF_FLAGS=--record.
 SIGNOFF_FLAGS ?=
 signoff:
@@ -69,7 +71,8 @@ signoff:
 	$(MAKE) --no-print-directory gds-top || status=1; \
 	wait $$corr || status=1; cat build/signoff/acq_corr.log; \
 	signoff run signoff/acq_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory own-reports scan-shift || status=1; \
+	$(MAKE) --no-print-directory own-reports || status=1; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
 	exit $$status
 
 -include flow/flow.mk
