@@ -475,6 +475,36 @@ propagated clocks. Area is the core area of the level.
      - 0
      - 0 (sign-off)
      - 5,753,495
+   * - `closure`_ run 13, release 1.0
+     - cbfbc8c
+     - ``acq_corr``
+     - release run: make signoff SIGNOFF_FLAGS=--record from a clean checkout, 3 h 6 min in all; sign-off (runs/signoff_acq_corr_release.txt): OPEN, mutants (23 of 30, control 12 of 20); databases identical to run 11's
+     - +0.845
+     - 0
+     - +0.049 (sign-off's hold)
+     - --
+     - 0 (sign-off)
+     - 1,066,870
+   * - `closure`_ run 13, release 1.0
+     - cbfbc8c
+     - ``acq_top``
+     - the same release run; sign-off (runs/signoff_acq_top_release.txt): OPEN, mutants and levels; own reports (runs/own_reports_release.txt) fail on core_clk skew alone; databases identical to run 12's
+     - +0.115
+     - 0
+     - +0.201 / +0.042
+     - 0
+     - 0 (sign-off)
+     - 5,753,495
+   * - `closure`_ run 14
+     - trial
+     - ``acq_top``
+     - run 12's routed database, ECO leaf delays under a ceiling taken once; stopped in the third pass, the second pass's database read by a scratch session: one leaf 3.51 ns late
+     - +0.115 (flow)
+     - 0
+     - +0.090 / +0.004 (flow)
+     - --
+     - --
+     - 5,753,495
 
 .. _lanes: lanes.rst
 .. _route: route.rst
