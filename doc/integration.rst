@@ -533,11 +533,11 @@ as the project's own reports do.
 Open misses
 -----------
 
-The block is not signed off. These items are open on run 12 (the flow of
-commit 4cacb67 from the partition's floorplan to GDS, built in a trial
-folder, not yet from a clean checkout; runs/closure.rst, runs 11 and 12);
-the figures of the top rest on the partition's Liberty abstract and are
-estimates in that respect. Every timing, electrical, clock, grid, IR drop,
+The block is not signed off. These items are open in release 1.0 (run
+13: ``make signoff`` from a clean checkout of commit cbfbc8c, whose
+databases are those of runs 11 and 12; runs/closure.rst); the figures of
+the top rest on the partition's Liberty abstract and are estimates in
+that respect. Every timing, electrical, clock, grid, IR drop,
 LVS and DRC check of the sign-off passes at both levels.
 
 .. list-table::
@@ -573,15 +573,15 @@ LVS and DRC check of the sign-off passes at both levels.
 
 The partition's inputs each carry an antenna diode inside the partition.
 A stricter copy of the kit's antenna deck, which sign-off does not run,
-still flags gates behind 26 of them in run 11's GDS (ratio up to 453
+still flags gates behind 26 of them in run 11's GDS, the release's
+layout (ratio up to 453
 against 200); sign-off's own antenna check does not judge nets into the
 partition, whose abstract has no antenna values (runs/closure.rst, run 11).
 
-.. Measured figures. They come from the closure runs, not yet from a release
-   run: the partition's sign-off run on run 11's layout
-   (runs/signoff_acq_corr_run11.txt), the top's sign-off run on run 12's
-   layout (runs/signoff_acq_top_run12.txt), and the own reports on both
-   (runs/own_reports_run12.txt).
+.. Measured figures, from the release run (run 13, commit cbfbc8c): both
+   levels' sign-off (runs/signoff_acq_corr_release.txt,
+   runs/signoff_acq_top_release.txt) and the own reports on both
+   (runs/own_reports_release.txt).
 
 .. |cap_data0_rise_slow| replace:: -0.107 / +0.168
 .. |cap_data0_rise_fast| replace:: -0.057 / +0.057
@@ -628,6 +628,6 @@ partition, whose abstract has no antenna values (runs/closure.rst, run 11).
 .. |power_top| replace:: 123.4 mW
 .. |power_corr| replace:: 22.8 mW
 .. |miss_mutants_top| replace:: 24 of 30 (80%)
-.. |miss_mutants_corr| replace:: 24 of 30 (80%)
+.. |miss_mutants_corr| replace:: 23 of 30 (77%)
 .. |miss_mutants_corr_control| replace:: 12 of 20 (60%)
 .. |verdict_corr| replace:: OPEN (mutants)

@@ -11,31 +11,35 @@ residual banks, sequencer, cancellation unit and command decoder, six SRAM
 macros, and four copies of the hardened correlator partition `acq_corr`
 (nine code-phase lanes, a code memory and an energy memory each).
 
-![acq_top after routing, with the four partitions and six SRAMs (run 12 layout, drawn by scripts/layout_picture.py as `make picture` draws it)](runs/acq_top_routed.png)
+![acq_top after routing, with the four partitions and six SRAMs (release 1.0, run 13, drawn by scripts/layout_picture.py as `make picture` draws it)](runs/acq_top_routed.png)
 
-![acq_corr after routing and fill (run 11 layout)](runs/acq_corr_routed.png)
+![acq_corr after routing and fill (release 1.0, run 13)](runs/acq_corr_routed.png)
 
-The design is **not signed off**, and release 1.0 has not been made.
-Run 12, the best layout so far, ends SIGNOFF OPEN at both levels:
-`acq_top` on its mutant bar and `levels` (runs/signoff_acq_top_run12.txt),
-`acq_corr` on its mutant bars (runs/signoff_acq_corr_run11.txt, the same
-partition layout). Every timing, electrical, clock, DRC, LVS, grid and IR
-check of the sign-off passes at both levels. Each open item stands in
-signoff/pending. The project's own reports pass but for the `core_clk`
-skew: 1.043 ns over the chip (limit 0.8 ns), 0.300 ns inside each
-partition (share 0.2 ns) and the top's own sinks 0.358 ns outside the
-partitions' range (share 0.25 ns) (runs/own_reports_run12.txt).
+The design is **not signed off**. Release 1.0 (git tag `v1.0`) is the
+best routed database so far, and both levels end SIGNOFF OPEN on it:
+`acq_top` on its mutant bar and `levels`
+(runs/signoff_acq_top_release.txt), `acq_corr` on its mutant bars
+(runs/signoff_acq_corr_release.txt). Every timing, electrical, clock,
+DRC, LVS, grid and IR check of the sign-off passes at both levels. Each
+open item stands in signoff/pending. The project's own reports pass but
+for the `core_clk` skew: 1.043 ns over the chip (limit 0.8 ns), 0.300 ns
+inside each partition (share 0.2 ns) and the top's own sinks 0.358 ns
+outside the partitions' range (share 0.25 ns)
+(runs/own_reports_release.txt).
 
-Run 12 was built by the flow of commit 4cacb67 in a trial folder, from the
-partition's floorplan to GDS (run 11's databases up to the top's second
-ECO pass, commit 9f00886, whose stages 4cacb67 leaves unchanged), not yet
-by one whole `make signoff` from a clean checkout, which the release needs.
-At this flow such a run takes about 3 hours by run 11's and 12's stage
-times (the partition about 15 minutes, the top from floorplan to GDS about
-2 hours, the top's sign-off 40 minutes, with the partition's sign-off
-beside the top's build), where run 8's flow took about 9.
+Release 1.0 is run 13 (runs/closure.rst): one `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit cbfbc8c with an
+empty build folder, 3 hours 6 minutes in all, followed by `make
+scan-shift` by hand, since a failing own report had stopped make before
+it (`make signoff` now calls it apart). Its databases are byte for byte
+those of run 12, the best trial run before it. The tag stands on the
+commit that records the run; its flow differs from cbfbc8c's only in the
+session that writes the timing views (no driving cell on their inputs),
+which no layout stage reads, and `make views` and `make picture` were run
+on it in the release folder.
 
-What changed (runs/closure.rst, diode trial and runs 10 to 12):
+What changed from run 8 to the release (runs/closure.rst, diode trial and
+runs 10 to 13):
 
 - The partition protects its own inputs with a diode each, and the top
   puts diodes only beside its own gates that a partition drives (commit
@@ -48,31 +52,28 @@ What changed (runs/closure.rst, diode trial and runs 10 to 12):
 - The top leaves the antenna rounds after detailed routing to its first
   ECO pass, which repairs antennas after its own routing anyway.
 - On that layout the two ECO passes left no new cell far from its net in
-  a way that sign-off could see: run 11's sign-off passed setup (+0.115 ns),
-  clock pin slew (106.7 ps) and capacitance (255.8 fF largest) for the
-  first time, the three misses of run 8.
+  a way that sign-off could see: setup (+0.115 ns), clock pin slew
+  (106.7 ps) and capacitance (255 fF largest) pass, the three misses of
+  run 8.
 - A third ECO pass repairs hold in mode shift (commit 4cacb67): run 11
   missed it by 0.008 ns on two receiver FIFO read paths, which cross clocks
-  in mode func, where the first two passes time the top. Run 12 is run 11
-  with that pass.
+  in mode func, where the first two passes time the top.
 
 An own run of a stricter copy of the kit's antenna deck, which 'signoff
 help closing' gives and sign-off does not run, still flags gates behind
-26 partition inputs in run 11's GDS (16 above a ratio of 220, up to 453),
-against 72 in run 8's (runs/closure.rst, run 11). It is not a project
-check and is listed here as a known weakness.
+26 partition inputs in run 11's GDS, the release's layout (16 above a
+ratio of 220, up to 453), against 72 in run 8's (runs/closure.rst, run
+11). It is not a project check and is listed here as a known weakness.
 
 ## Targets
 
-Figures from run 12: `acq_top` from its sign-off with `--record`
-(runs/signoff_acq_top_run12.txt, whose rows in runs/signoff.csv are the
-top's), `acq_corr` from its sign-off with `--record` on the same partition
-layout (runs/signoff_acq_corr_run11.txt), and the own reports on both
-(runs/own_reports_run12.txt), all of the flow of commit 4cacb67 in a trial
-folder. This is not yet the one whole run from a clean checkout that the
-release needs. Figures of the top rest on the partition's Liberty abstract,
-and the power and IR drop on the typical corner: both are estimates in
-that respect.
+Figures from the release run (run 13, commit cbfbc8c, from a clean
+checkout): both levels' sign-off with `--record`
+(runs/signoff_acq_corr_release.txt, runs/signoff_acq_top_release.txt;
+runs/signoff.csv holds their figures), the own reports and the scan shift
+simulation (runs/own_reports_release.txt). Figures of the top rest on the
+partition's Liberty abstract, and the power and IR drop on the typical
+corner: both are estimates in that respect.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -96,8 +97,8 @@ that respect.
 | DRC, LVS, grid, electrical | clean | clean at both levels; largest capacitance at the top 255 fF (limit 300 fF) | sign-off |
 | power, bench workload | -- | 123.4 mW (top, each partition counted at 22.8 mW) | sign-off |
 | scan | every chain shifts in mode `shift` | partition 2 chains (1,260 and 1,261 flops) and top 8 chains (1,740 to 1,742 flops, resets released and asserted) pass on the routed netlists | `make scan-shift` |
-| coverage | 90% of lines and branches | top 99.56% lines, 97.24% branches; partition 100% and 96.82% | CI |
-| mutants | 85% (control 70%) | `acq_top` 24 of 30, control 17 of 20; `acq_corr` 24 of 30, control 12 of 20 | sign-off |
+| coverage | 90% of lines and branches | top 99.56% lines, 97.24% branches; partition 100% and 96.82% | sign-off |
+| mutants | 85% (control 70%) | `acq_top` 24 of 30, control 17 of 20; `acq_corr` 23 of 30 (24 in run 11), control 12 of 20 | sign-off |
 | sign-off | SIGNOFF PASS at both levels | `acq_corr` OPEN (mutants); `acq_top` OPEN (mutants, levels) | sign-off |
 
 ## What is closed and what is open
@@ -111,27 +112,28 @@ the flow from RTL to GDS at both levels: scan stitching with lockup and
 synchronizer rules, clock trees with gate hoisting, wide-net splitting and
 partition leaf balancing, the power grid, routing, routed ECO passes (two
 in mode func, and at the top a third in mode shift), antenna repair, fill
-and streaming. In run 12 every layout, timing, electrical, clock and logic
-check of the sign-off passes at both levels, and the own flat timing,
-per-lane capture, `rx_fclk` skew, SRAM read, floorplan, IR sum and scan
-shift reports pass.
+and streaming, and the hand-off views (`make views`). In the release run
+every layout, timing, electrical, clock and logic check of the sign-off
+passes at both levels, and the own flat timing, per-lane capture,
+`rx_fclk` skew, SRAM read, floorplan, IR sum and scan shift reports pass.
 
 Open, each with a row in signoff/pending or a line in runs/closure.rst:
 
-- the mutant bars of both levels (`acq_top` 24 of 30, `acq_corr` 24 of 30
-  and 12 of 20 in control logic), after three added tests each, and the
-  top's `levels` check, which waits for the partition's PASS;
+- the mutant bars of both levels (`acq_top` 24 of 30, `acq_corr` 23 of 30
+  in the release run and 24 in run 11, and 12 of 20 in control logic),
+  after three added tests each, and the top's `levels` check, which waits
+  for the partition's PASS;
 - in the own reports, the `core_clk` skew over the chip (1.043 ns against
-  0.8 ns) and its shares: 0.300 ns inside each partition and the top's own
-  sinks 0.358 ns outside the partitions' range; the top's earliest sinks
-  are the capture banks' write and held-sample registers, its latest the
-  cancellation unit's products and the broadcast unit's pass registers
-  (own clock report); which of the latest sit behind the first ECO pass's
-  leaf delays was not traced;
+  0.8 ns) and its shares. The top's latest sinks (3.05 to 3.46 ns, 176
+  registers) are those that its first ECO pass delays for setup: the pass
+  delayed leaves in up to four rounds, each round allowed up to the latest
+  register of the round before, and so the ceiling rose with each round's
+  delays; without them the top's sinks end at 3.04 ns. Inside each
+  partition the branches that the tree stage balanced on estimated wires
+  came out 0.25 to 0.30 ns apart once routed (runs/closure.rst, runs 13
+  and 14);
 - the stricter antenna reading of the partitions' inputs (above), not a
-  sign-off check;
-- the release: one whole `make signoff` from a clean checkout, about 3
-  hours at this flow, has not been run on it.
+  sign-off check.
 
 ## RTL freeze
 
