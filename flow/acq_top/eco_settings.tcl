@@ -30,6 +30,9 @@ set eco_skew_rounds 8
 # legalized clean, where the buffers at their drivers had failed (DPL-0036);
 # 403 leaf delays found no room within 60 um over the rounds.
 set eco_skew_reach 100
+# A buf_4 on a leaf of seven registers adds about 0.18 ns at the slow corner
+# once routed (0.13 to 0.29 ns over trial run 14's leaves).
+set eco_skew_step 0.20
 # Leaves with registers on these ports' paths are not delayed (sign-off's
 # port skew check, 0.5 ns from the mean with macros).
 set eco_port_inputs {rx_data* rx_frame cmd_valid cmd_data* res_ready}

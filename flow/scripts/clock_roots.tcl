@@ -340,8 +340,22 @@ proc hoist_clock_gates {root_pattern threshold limit} {
 # is delayed only by what its own misses need plus the margin, by no more
 # than the setup slack left after every one of its registers (so no path
 # that starts there breaks), and never past the latest register under the
-# same clock root and polarity (clock_root), so insertion and skew stay
-# within the tree's own spread. Hold at the
+# same clock root and polarity (clock_root) as the tree left it, so insertion
+# and skew stay within the tree's own spread. That ceiling is taken in the
+# first round, before any leaf is delayed: measured again in every round, it
+# rose with each round's delayed leaves (run 12: leaves delayed in four
+# rounds reached 3.46 ns late at the slow corner, where the top's undelayed
+# registers end at 3.04 ns, and core_clk skew over the chip read 1.043 ns
+# against 0.8 ns). A leaf is delayed once, and only where one buffer's
+# delay, the level's eco_skew_step (ns, the buffer on a leaf at the slow
+# corner once routed), fits both under the ceiling and in the slack of the
+# paths that start at the leaf. The session has no extracted parasitics
+# for the nets that it makes, so a delayed leaf reads early in later
+# rounds: with the ceiling fixed but leaves delayed again, one u_cancel
+# leaf took three buffers and ended 3.51 ns late (trial run 14, where the
+# buffers added 0.13 to 0.29 ns each, 0.18 ns on most leaves of seven
+# registers). Later rounds take leaves that miss only once others are
+# delayed. Hold at the
 # delayed registers is left to the hold repair that follows. A leaf with a
 # port register on it (exclude, from port_registers) is left alone, since
 # sign-off holds port registers within 0.5 ns of their mean clock arrival
@@ -363,8 +377,8 @@ proc delay_capture_leaves {cell margin rounds {exclude {}}} {
   if {$gaps} { free_row_gaps }
   for {set round 0} {$round < $rounds} {incr round} {
     set leaves [dict create]
-    set latest [dict create]
     set roots [dict create]
+    if {$round == 0} { set latest [dict create] }
     foreach inst [$block getInsts] {
       if {[$inst findITerm SCD] eq "NULL"} continue
       set clock [$inst findITerm CLK]
@@ -373,7 +387,9 @@ proc delay_capture_leaves {cell margin rounds {exclude {}}} {
       set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
       if {$arrival eq "" || $arrival > 1e20} continue
       if {[catch {clock_root $inst} root]} continue
-      if {![dict exists $latest $root] || $arrival > [dict get $latest $root]} { dict set latest $root $arrival }
+      if {$round == 0 && (![dict exists $latest $root] || $arrival > [dict get $latest $root])} {
+        dict set latest $root $arrival
+      }
       dict set roots [$clock getNet] $root
       set d_slack [get_property [get_pins $name/D] slack_max]
       set q_slack [get_property [get_pins $name/Q] slack_max]
@@ -391,8 +407,9 @@ proc delay_capture_leaves {cell margin rounds {exclude {}}} {
         set leaf_latest [expr {max($leaf_latest, $arrival)}]
       }
       if {$need <= 0.0} continue
-      set delay [expr {min($need, $room, [dict get $latest [dict get $roots $net]] - $leaf_latest)}]
-      if {$delay < 0.03} continue
+      if {![dict exists $latest [dict get $roots $net]]} continue
+      set step [expr {[info exists ::eco_skew_step] ? $::eco_skew_step : 0.03}]
+      if {$room < $step || [dict get $latest [dict get $roots $net]] - $leaf_latest < $step} continue
       # Only leaves that drive registers alone, from a buffer of the tree.
       set driver NULL
       set pure 1
@@ -405,6 +422,7 @@ proc delay_capture_leaves {cell margin rounds {exclude {}}} {
       }
       if {$driver eq "NULL" || !$pure} continue
       if {![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} continue
+      if {[string match *capture_skew_* [[$driver getInst] getName]]} continue
       set port_leaf 0
       foreach entry $entries {
         if {[dict exists $exclude [[[lindex $entry 0] getInst] getName]]} { set port_leaf 1 }
