@@ -38,6 +38,14 @@ session that writes the timing views (no driving cell on their inputs),
 which no layout stage reads, and `make views` and `make picture` were run
 on it in the release folder.
 
+After release 1.0, main changes the first ECO pass's leaf delays at the
+top (commit cfc59d2): a leaf is delayed only below the latest register
+as the tree left it, once, and only where one buffer's delay fits, so the
+skew over the chip stays within the tree's own spread. Trial run 15 built
+it from the release's databases (runs/closure.rst, run 15). No whole run
+from a clean checkout has been made at this flow, so the table below and
+the status above are the release's.
+
 What changed from run 8 to the release (runs/closure.rst, diode trial and
 runs 10 to 13):
 
