@@ -42,9 +42,14 @@ After release 1.0, main changes the first ECO pass's leaf delays at the
 top (commit cfc59d2): a leaf is delayed only below the latest register
 as the tree left it, once, and only where one buffer's delay fits, so the
 skew over the chip stays within the tree's own spread. Trial run 15 built
-it from the release's databases (runs/closure.rst, run 15). No whole run
-from a clean checkout has been made at this flow, so the table below and
-the status above are the release's.
+it from the release's databases (runs/closure.rst, run 15;
+runs/own_reports_run15.txt): the own clock report reads `core_clk` skew
+over the chip 0.696 ns (release 1.043 ns) and the top's sinks 0.127 ns
+outside the partitions' range (release 0.358 ns), both within limits;
+setup is +0.039 ns and hold +0.042 ns by the sign-off's timing groups run
+alone. The skew inside each partition stays 0.300 ns against its 0.2 ns
+share. No whole run from a clean checkout has been made at this flow, so
+the table below and the status above are the release's.
 
 What changed from run 8 to the release (runs/closure.rst, diode trial and
 runs 10 to 13):
