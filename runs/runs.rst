@@ -508,7 +508,7 @@ propagated clocks. Area is the core area of the level.
    * - `closure`_ run 15
      - cfc59d2
      - ``acq_top``
-     - trial from run 12's routed database: each leaf delayed once, under the tree's ceiling; timing, clock, electrical, placement and routing groups of sign-off pass; own clock report: skew over the chip 0.696 ns, partitions' 0.300 ns still over their share (runs/own_reports_run15.txt)
+     - trial from run 12's routed database: each leaf delayed once, under the tree's ceiling; sign-off (runs/signoff_acq_top_run15.txt): OPEN, mutants and levels, DRC and LVS clean; own clock report: skew over the chip 0.696 ns, partitions' 0.300 ns still over their share (runs/own_reports_run15.txt)
      - +0.039
      - 0
      - +0.197 / +0.042

@@ -46,8 +46,9 @@ it from the release's databases (runs/closure.rst, run 15;
 runs/own_reports_run15.txt): the own clock report reads `core_clk` skew
 over the chip 0.696 ns (release 1.043 ns) and the top's sinks 0.127 ns
 outside the partitions' range (release 0.358 ns), both within limits;
-setup is +0.039 ns and hold +0.042 ns by the sign-off's timing groups run
-alone. The skew inside each partition stays 0.300 ns against its 0.2 ns
+its whole sign-off (runs/signoff_acq_top_run15.txt) ends OPEN on the
+mutant bar and `levels` alone, as the release does, with setup +0.039 ns
+and hold +0.042 ns. The skew inside each partition stays 0.300 ns against its 0.2 ns
 share. No whole run from a clean checkout has been made at this flow, so
 the table below and the status above are the release's.
 
