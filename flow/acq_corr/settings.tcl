@@ -60,6 +60,18 @@ set cts_buffer_distance 120
 set clock_net_span 400
 set clock_balance_cell sg13g2_buf_2
 set clock_balance_threshold 0.12
+# The tree is built and balanced on estimated clock wires. With the
+# platform's clock wire model (2.49 ohm/um) the estimate on the release's
+# routed partition (scratch session on its 6_final database) read each
+# register's slow-corner clock arrival later than the extraction did by
+# 0.47 ns on the energy pipeline's gated branch, 0.40 ns on the lanes' and
+# 0.31 ns on the plain leaves: the long gated trunks were overestimated,
+# so the balancing left them early once routed, and the routed sinks
+# spread 0.31 ns against the partition's 0.2 ns share. With Metal4's
+# resistance and capacitance (0.63 ohm/um, clock wires run on Metal3 to
+# Metal5) the estimate read 0.18 ns late on all three alike (within
+# 0.005 ns of each other), so the balancing sees the routed order.
+set clock_wire_layer Metal4
 set clock_balance_rounds 5
 set hold_margin 0.05
 

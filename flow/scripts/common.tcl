@@ -84,11 +84,42 @@ proc lef_cut_resistances {} {
   return $cuts
 }
 
+# The platform's clock wire model (set_wire_rc -clock, 2.49 ohm/um) is a
+# correlation over small designs. Where a level's settings name a
+# clock_wire_layer, clock wires are estimated with that layer's resistance
+# and capacitance instead (see the level's settings for the measurement).
+proc setrc_lines {} {
+  global platform
+  set file [open $platform/setRC.tcl]
+  set lines [split [read $file] \n]
+  close $file
+  set lines [lmap line $lines { string trim $line }]
+  if {![info exists ::clock_wire_layer]} { return $lines }
+  set layer_args ""
+  foreach line $lines {
+    if {[regexp "^set_layer_rc -layer $::clock_wire_layer (.*)\$" $line -> layer_args]} break
+  }
+  if {$layer_args eq ""} { error "no set_layer_rc for $::clock_wire_layer in $platform/setRC.tcl" }
+  set found 0
+  set lines [lmap line $lines {
+    if {[string match "set_wire_rc -clock *" $line]} {
+      set found 1
+      set line "set_wire_rc -clock $layer_args"
+    }
+    set line
+  }]
+  if {!$found} { error "no set_wire_rc -clock in $platform/setRC.tcl" }
+  return $lines
+}
+
 # A session with one corner loaded names it, and its values are set for
 # the session's only corner.
 proc set_parasitics {{session_corner ""}} {
   global platform min_routing_layer max_routing_layer capacitance_scale
   source $platform/setRC.tcl
+  if {[info exists ::clock_wire_layer]} {
+    set_wire_rc {*}[lrange [lsearch -inline -glob [setrc_lines] "set_wire_rc -clock *"] 1 end]
+  }
   if {$session_corner eq ""} {
     set scales $capacitance_scale
   } elseif {[dict exists $capacitance_scale $session_corner]} {
@@ -97,11 +128,7 @@ proc set_parasitics {{session_corner ""}} {
     set scales {}
   }
   if {[dict size $scales]} {
-    set file [open $platform/setRC.tcl]
-    set lines [split [read $file] \n]
-    close $file
-    foreach line $lines {
-      set line [string trim $line]
+    foreach line [setrc_lines] {
       if {![regexp {^(set_layer_rc|set_wire_rc) (.*)$} $line -> command arguments]} continue
       if {"-via" in $arguments} continue
       dict for {corner scale} $scales {
