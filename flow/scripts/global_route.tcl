@@ -40,21 +40,39 @@ if {[info exists blocks]} {
   check_placement
   global_connect
 }
+# The diode beside the pin alone left gates unprotected: an own run of a
+# stricter copy of the kit's antenna deck on the release's top GDS flagged
+# the gates behind 26 partition inputs (16 above a ratio of 220), among them
+# a delay cell behind pass_base[7] whose net has the pin's diode, joined to
+# the gate only on a layer above those that the deck flags. Each gate that
+# an input pin's net reaches inside the partition therefore gets a diode
+# beside it as well, so that gate and diode meet on the lowest layers
+# whatever way the net is routed. Clock inputs are left out.
 if {[info exists input_pin_diodes] && $input_pin_diodes} {
   set block [ord::get_db_block]
   set diode [[ord::get_db] findMaster sg13g2_antennanp]
   set count 0
+  set gate_count 0
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {[$bterm getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND}} continue
-    set box [$bterm getBBox]
-    set cell [odb::dbInst_create $block $diode input_pin_diode_$count]
-    $cell setLocation [$box xMin] [$box yMin]
-    $cell setPlacementStatus PLACED
-    [$cell findITerm A] connect $net
-    incr count
+    set places [list [$bterm getBBox]]
+    if {[$net getSigType] ne "CLOCK"} {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal] || [[$load getInst] getMaster] eq $diode} continue
+        lappend places [$load getBBox]
+        incr gate_count
+      }
+    }
+    foreach box $places {
+      set cell [odb::dbInst_create $block $diode input_pin_diode_$count]
+      $cell setLocation [$box xMin] [$box yMin]
+      $cell setPlacementStatus PLACED
+      [$cell findITerm A] connect $net
+      incr count
+    }
   }
-  puts "diodes beside input pins: $count"
+  puts "diodes beside input pins and the gates behind them: $count, $gate_count of them beside gates"
   detailed_placement
   check_placement
   global_connect
