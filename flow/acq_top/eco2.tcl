@@ -48,6 +48,26 @@
 # iteration; runs/closure.rst, run 9).
 set ::eco_leaf_delays_locked {}
 
+# 3. Setup is repaired to a wider margin than the first pass's. Run 16's
+#    second pass read setup +0.056 ns before its repair, just above the
+#    level's 0.05 ns margin, so it repaired no setup path; the nets that it
+#    then routed again (35 touched by its hold and slew repair, 1,825 with
+#    extended paths) put more load on u_cancel/sample_a[0] (0.15 to 0.17
+#    pF on a sdfrbpq_1, 0.94 to 1.07 ns of slew), whose fanout tree feeds
+#    the code_current registers, and those paths ended 0.155 ns slower, at
+#    -0.099 ns (runs/closure.rst, run 16). Rerouting moves paths by that
+#    much, so this pass repairs setup to 0.2 ns.
+set ::eco2_setup_margin 0.20
+rename repair_timing eco_repair_timing
+proc repair_timing {args} {
+  set index [lsearch -exact $args -setup_margin]
+  if {"-setup" in $args && $index >= 0} {
+    set args [lreplace $args [expr {$index + 1}] [expr {$index + 1}] $::eco2_setup_margin]
+    puts "setup repaired to $::eco2_setup_margin ns"
+  }
+  uplevel 1 [list eco_repair_timing {*}$args]
+}
+
 # Wire capacitance of each named net as report_net gives it, at the
 # parasitics that the session holds.
 proc wire_capacitances {names} {
