@@ -515,6 +515,36 @@ propagated clocks. Area is the core area of the level.
      - --
      - --
      - 5,753,495
+   * - `closure`_ run 16
+     - e5fd788
+     - ``acq_corr``
+     - make signoff from a clean checkout: the tree on Metal4's clock wire model, a diode beside each input gate; sign-off (runs/signoff_acq_corr_run16.txt): OPEN, mutants (24 of 30, control 12 of 20); routed sinks spread 0.146 ns
+     - +0.807
+     - 0
+     - +0.052 (sign-off's hold)
+     - --
+     - 0 (sign-off)
+     - 1,066,870
+   * - `closure`_ run 16
+     - e5fd788
+     - ``acq_top``
+     - the same run; the second ECO pass left -0.099 ns at the flow's reading, sign-off read +0.055 ns (runs/signoff_acq_top_run16.txt): OPEN, mutants and levels; own clock report: skew over the chip 0.885 ns, top's match 0.286 ns
+     - +0.055
+     - 0
+     - +0.178 / +0.039
+     - 0
+     - 0 (sign-off)
+     - 5,753,495
+   * - `closure`_ run 17
+     - 609c376
+     - ``acq_top``
+     - trial from run 16's first ECO pass: second pass repairs setup to 0.2 ns; sign-off (runs/signoff_acq_top_run17.txt): OPEN, mutants and levels; own reports fail core_clk skew over the chip (0.876 ns) and the top's match (0.278 ns) alone (runs/own_reports_run17.txt)
+     - +0.209
+     - 0
+     - +0.179 / +0.041
+     - 0
+     - 0 (sign-off)
+     - 5,753,495
 
 .. _lanes: lanes.rst
 .. _route: route.rst
