@@ -491,7 +491,13 @@ puts a diode (``sg13g2_antennanp``) beside each of its 136 inputs, which
 joins the top's wire as soon as the pin's layer does, and the top puts one
 beside each of its own gates that a partition drives (965 in run 11). Until
 commit 9f00886 the top put the partition's input diodes, and one at each
-output pin, beside the pins in the centre corridor (1,456 diodes).
+output pin, beside the pins in the centre corridor (1,456 diodes). The
+pin's diode alone left gates behind 26 partition inputs open to a stricter
+copy of the kit's antenna deck in the release's top GDS (runs/closure.rst,
+run 11), one of them on a net whose diode joins the gate only above the
+flagged layers; since run 16 each gate that an input's net reaches inside
+the partition gets a diode beside it as well (135 gates, 271 diodes in
+all).
 
 Scan chains
 ~~~~~~~~~~~
@@ -521,14 +527,32 @@ leaves keep the builder's choice. Before the tree is built, each SRAM clock
 pin leaves the tree, and afterwards it joins the leaf buffer that clocks
 its own output registers.
 
+The tree is built and balanced on estimated clock wires. The platform's
+clock wire model (2.49 ohm/um, a correlation over small designs) read the
+release's routed partition (run 13) later than its extraction by 0.47 ns on
+the energy pipeline's gated branch, 0.40 ns on the lanes' and 0.31 ns on the
+plain leaves, since the long gated trunks carry the most wire: the branches
+balanced on that estimate came out 0.25 to 0.30 ns apart once routed, and
+the partition's sinks spread 0.31 ns against its 0.2 ns share. Metal4's
+resistance and capacitance (0.63 ohm/um; the clock is routed on Metal3 to
+Metal5) read the same database 0.18 ns late on all three branches alike,
+within 0.005 ns of each other, so the partition's flow estimates its clock
+wires with them (``clock_wire_layer`` in ``flow/acq_corr/settings.tcl``).
+Its routed sinks then spread 0.146 ns at the slow corner (run 16, a
+scratch session on the partition alone). The top keeps the platform's
+model: its sinks are balanced against the partitions' routed latency,
+which their views give, and their match passed in run 15 (0.127 ns
+against 0.25 ns); a top tree built on Metal4's model was not tried.
+
 The tree builder gives a clock gate's input the arrival of a register and
 leaves out the gate and the tree below it, so gated registers came 0.17 to
-0.32 ns later than plain ones in the partition. Three steps follow the
-tree, in ``flow/scripts/clock_roots.tcl``:
+0.32 ns later than plain ones in the partition (on the platform's wire
+model). Three steps follow the tree, in ``flow/scripts/clock_roots.tcl``:
 
 - Each clock gate whose registers come later on average than the plain
   registers of its tree moves up to the buffer whose output is that much
-  earlier. In the partition all ten gates moved, one to three levels.
+  earlier. In the partition all ten gates moved, one to three levels, on
+  the platform's wire model; on Metal4's (run 16) one gate moved.
 - A leaf whose loads spread further than a set span (400 um in the
   partition, 150 um at the top) is split by area, with copies of its
   driver on the same input, so that no sink gets a further stage. Roots
@@ -536,7 +560,9 @@ tree, in ``flow/scripts/clock_roots.tcl``:
 - Every leaf whose registers all end more than 0.12 ns before the latest
   register gets a buffer ahead of its driver, round by round. A net that
   also feeds further buffers moves only its early registers behind the new
-  buffer. In the partition this took 179 buffers.
+  buffer. In the partition this took 179 buffers on the platform's wire
+  model and 371 on Metal4's (run 16), since the gated branches, no longer
+  overestimated, are the early ones there.
 
 The partition's skew share of 0.2 ns is the spread of its own tree, judged
 on late arrivals at the slow corner. The derate on its branches belongs to

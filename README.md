@@ -38,19 +38,40 @@ session that writes the timing views (no driving cell on their inputs),
 which no layout stage reads, and `make views` and `make picture` were run
 on it in the release folder.
 
-After release 1.0, main changes the first ECO pass's leaf delays at the
-top (commit cfc59d2): a leaf is delayed only below the latest register
-as the tree left it, once, and only where one buffer's delay fits, so the
-skew over the chip stays within the tree's own spread. Trial run 15 built
-it from the release's databases (runs/closure.rst, run 15;
-runs/own_reports_run15.txt): the own clock report reads `core_clk` skew
-over the chip 0.696 ns (release 1.043 ns) and the top's sinks 0.127 ns
-outside the partitions' range (release 0.358 ns), both within limits;
-its whole sign-off (runs/signoff_acq_top_run15.txt) ends OPEN on the
-mutant bar and `levels` alone, as the release does, with setup +0.039 ns
-and hold +0.042 ns. The skew inside each partition stays 0.300 ns against its 0.2 ns
-share. No whole run from a clean checkout has been made at this flow, so
-the table below and the status above are the release's.
+After release 1.0, main carries four flow changes (runs/closure.rst,
+runs 15 to 17):
+
+- the first ECO pass at the top delays a leaf only below the latest
+  register as the tree left it, once, where one buffer's delay fits
+  (commit cfc59d2);
+- the partition's clock tree is built and balanced on Metal4's wire
+  resistance and capacitance instead of the platform's clock wire model,
+  which read the long gated branches 0.09 to 0.15 ns later than the plain
+  leaves against the extraction (commit ca61c16);
+- each gate that a partition input reaches gets an antenna diode beside
+  it, not only the pin (commit e5fd788);
+- the top's second ECO pass repairs setup to 0.2 ns, since rerouting moved
+  paths by 0.155 ns (commit 609c376).
+
+Run 16 is one `make signoff` from a clean checkout of e5fd788 (3 hours 16
+minutes); run 17 rebuilt the top's last ECO passes with 609c376 from run
+16's databases and signed the top off again. Both levels end SIGNOFF OPEN
+as in the release: `acq_corr` on its mutant bars
+(runs/signoff_acq_corr_run16.txt: 24 of 30, control 12 of 20, setup
++0.807 ns, hold +0.052 ns), `acq_top` on its mutant bar and `levels`
+(runs/signoff_acq_top_run17.txt: setup +0.209 ns, hold +0.041 ns, clock
+pin slew 102.6 ps, DRC and LVS clean). The skew inside each partition is
+now 0.146 ns (share 0.2 ns; 0.300 ns before), but the top's own tree came
+out wider on the new partitions: the own clock report of run 17 reads
+`core_clk` skew over the chip 0.876 ns against 0.8 ns and the top's sinks
+0.278 ns outside the partitions' range against 0.25 ns
+(runs/own_reports_run17.txt), where trial run 15 on the release's
+partitions read 0.696 ns and 0.127 ns. The latest top sinks sit behind the
+capture banks' fill clock gate, in a gated tree spread over 800 um; the
+top's tree on Metal4's model was not tried. Every other own report and the
+scan shift pass. The stricter antenna deck now flags gates at 6 places
+(28 in the release), the worst at a ratio of 225. The table below stays
+the release's.
 
 What changed from run 8 to the release (runs/closure.rst, diode trial and
 runs 10 to 13):
@@ -77,7 +98,9 @@ An own run of a stricter copy of the kit's antenna deck, which 'signoff
 help closing' gives and sign-off does not run, still flags gates behind
 26 partition inputs in run 11's GDS, the release's layout (16 above a
 ratio of 220, up to 453), against 72 in run 8's (runs/closure.rst, run
-11). It is not a project check and is listed here as a known weakness.
+11), and gates at 6 places in runs 16 and 17 (2 inside a partition at 225,
+4 at the top at 201 to 204), after the partition's diodes beside its input
+gates. It is not a project check and is listed here as a known weakness.
 
 ## Targets
 
@@ -134,20 +157,18 @@ passes at both levels, and the own flat timing, per-lane capture,
 Open, each with a row in signoff/pending or a line in runs/closure.rst:
 
 - the mutant bars of both levels (`acq_top` 24 of 30, `acq_corr` 23 of 30
-  in the release run and 24 in run 11, and 12 of 20 in control logic),
-  after three added tests each, and the top's `levels` check, which waits
-  for the partition's PASS;
-- in the own reports, the `core_clk` skew over the chip (1.043 ns against
-  0.8 ns) and its shares. The top's latest sinks (3.05 to 3.46 ns, 176
-  registers) are those that its first ECO pass delays for setup: the pass
-  delayed leaves in up to four rounds, each round allowed up to the latest
-  register of the round before, and so the ceiling rose with each round's
-  delays; without them the top's sinks end at 3.04 ns. Inside each
-  partition the branches that the tree stage balanced on estimated wires
-  came out 0.25 to 0.30 ns apart once routed (runs/closure.rst, runs 13
-  and 14);
-- the stricter antenna reading of the partitions' inputs (above), not a
-  sign-off check.
+  in the release run and 24 in runs 11 and 16, and 12 of 20 in control
+  logic), after three added tests each, and the top's `levels` check,
+  which waits for the partition's PASS;
+- in the own reports, the `core_clk` skew over the chip and the top's
+  match. In the release: 1.043 ns over the chip, from the first ECO pass's
+  leaf delays, whose ceiling rose round by round, and 0.300 ns inside each
+  partition, from branches balanced on the platform's clock wire model
+  (runs/closure.rst, runs 13 and 14). On main (run 17): 0.876 ns over the
+  chip and the top's sinks 0.278 ns outside the partitions' range, with
+  the partitions' own skew at 0.146 ns; the latest top sinks are the
+  capture banks' gated fill clock tree (runs/closure.rst, runs 16 and 17);
+- the stricter antenna reading (above), not a sign-off check.
 
 ## RTL freeze
 
