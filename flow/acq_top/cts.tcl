@@ -95,6 +95,14 @@ foreach inst [$block getInsts] {
   if {$x != [$box xMin] || $y != [$box yMin]} { $inst setLocation $x $y }
 }
 
+# FAR SINKS
+# Core clock registers that the tree builder hung on a leaf far from them,
+# or on an early inner branch, go to a near leaf of the same gate
+# (clock_roots.tcl, rehome_far_sinks). The receiver clock's tree is left
+# as built: its skew and the capture budget are met with it.
+set_propagated_clock [all_clocks]
+puts "clock sinks moved to a nearer leaf: [rehome_far_sinks *$core_clock_root_instance $clock_net_span 8 0.1]"
+
 # GATES, WIDE NETS AND FANOUT
 # Done before the SRAM clock pins rejoin the tree, so that a leaf split by
 # area never parts an SRAM from its output registers. Leaves are not padded
@@ -102,6 +110,7 @@ foreach inst [$block getInsts] {
 # it took over 3,000 buffers in a trial.
 set_propagated_clock [all_clocks]
 puts "clock gates moved up: [hoist_clock_gates *$core_clock_root_instance $clock_gate_threshold 8]"
+puts "clock gates delayed: [delay_early_clock_gates *$core_clock_root_instance $early_gate_threshold $early_gate_buffer 4]"
 puts "clock nets split for width: [split_wide_clock_nets $clock_net_span]"
 puts "clock nets split for fanout: [split_clock_fanout 8]"
 

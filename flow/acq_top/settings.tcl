@@ -105,6 +105,8 @@ set cts_cluster_diameter 60
 set cts_buffer_distance 120
 set clock_net_span 150
 set clock_gate_threshold 0.12
+set early_gate_threshold 0.05
+set early_gate_buffer sg13g2_buf_8
 set capture_flop_patterns {u_rx_capture/rise_* u_rx_capture/fall_*}
 set capture_rising_pattern u_rx_capture/rise_*
 set capture_inverter u_rx_capture/u_rx_clk_inv

@@ -247,6 +247,142 @@ proc split_wide_clock_nets {limit} {
 }
 
 
+# FAR SINKS
+# Where a gated tree's registers lie in two groups far apart, the tree
+# builder's H-tree can give a branch of one group a few registers of the
+# other. In run 16's top the fill clock's registers stand at x = 420 to
+# 1,000 um and 2,270 to 2,530 um; two leaves of the west half, at x =
+# 1,300 um, drove twelve registers at x = 2,280 to 2,410 um, a millimetre
+# away, and once routed those twelve were the chip's latest core_clk sinks
+# (3.43 ns at the slow corner, the next latest 3.26 ns). A register that
+# lies further than the given span from its leaf's driver moves, under the
+# given root, to the nearest leaf of the same clock gate or root, with the
+# same number of inversions, whose driver lies within that span, whose net
+# has room under the fanout limit, and whose driver's output comes within
+# a window (ns) of the median leaf of that gate or root. Leaves and
+# branches left with no load but the tree builder's dummy loads are
+# removed. Returns the number of registers moved.
+proc clock_domain {inst} {
+  set pin [$inst findITerm CLK]
+  set inversions 0
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set driver [[$pin getNet] getFirstOutput]
+    if {$driver eq "NULL"} { return [list [[$pin getNet] getName] $inversions] }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match sg13g2_mux2* $master] || [string match sg13g2_slgcp* $master]} {
+      return [list [$cell getName] [expr {$inversions % 2}]]
+    }
+    if {[string match sg13g2_inv* $master]} { incr inversions }
+    set pin [$cell findITerm A]
+    if {$pin eq "NULL"} { error "[$inst getName]: clock passes $master" }
+  }
+  error "[$inst getName]: clock deeper than 100 cells"
+}
+
+proc manhattan {a b} {
+  set p [$a getBBox]
+  set q [$b getBBox]
+  return [expr {abs([$p xMin] - [$q xMin]) + abs([$p yMin] - [$q yMin])}]
+}
+
+proc rehome_far_sinks {root_pattern span limit window} {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu $span]
+  # Leaves: clock nets that a buffer drives and that reach registers.
+  estimate_parasitics -placement
+  set leaves [dict create]
+  set domain_arrivals [dict create]
+  set sinks {}
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] eq "NULL"} continue
+    set clock [$inst findITerm CLK]
+    set net [$clock getNet]
+    if {$net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} continue
+    if {![string match $root_pattern [lindex [clock_root $inst] 0]]} continue
+    if {![dict exists $leaves $net]} {
+      set loads [llength [lsearch -all [lmap iterm [$net getITerms] { $iterm isInputSignal }] 1]]
+      set arrival [get_property [get_pins [[$driver getInst] getName]/X] arrival_max_rise]
+      dict set leaves $net [list [$driver getInst] [clock_domain $inst] $loads $arrival]
+      dict lappend domain_arrivals [clock_domain $inst] $arrival
+    }
+    lappend sinks $inst
+  }
+  # A leaf takes a moved register only if its driver's output comes within
+  # the given window of the median of its domain's leaves: the tree builder
+  # also hangs a few registers on inner branches of its tree (run 16's
+  # earliest core_clk sink, u_cancel/code_req[2], on a branch of the
+  # cancellation unit's gated tree), and those would come early. Registers
+  # on such a branch, whose driver's output comes earlier than that window
+  # below the median, move by the same rule as far ones.
+  set medians [dict create]
+  dict for {domain arrivals} $domain_arrivals {
+    set arrivals [lsort -real $arrivals]
+    dict set medians $domain [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+  }
+  set far {}
+  foreach inst $sinks {
+    lassign [dict get $leaves [[$inst findITerm CLK] getNet]] driver domain loads arrival
+    if {[manhattan $inst $driver] > $reach || $arrival < [dict get $medians $domain] - $window} {
+      lappend far $inst
+    }
+  }
+  set moved 0
+  foreach inst $far {
+    set clock [$inst findITerm CLK]
+    set old [$clock getNet]
+    lassign [dict get $leaves $old] old_driver domain
+    set best NULL
+    set best_distance [expr {$reach + 1}]
+    dict for {net entry} $leaves {
+      lassign $entry driver net_domain loads arrival
+      if {$net eq $old || $net_domain ne $domain || $loads >= $limit} continue
+      if {abs($arrival - [dict get $medians $domain]) > $window} continue
+      set distance [manhattan $inst $driver]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq "NULL"} continue
+    $clock disconnect
+    $clock connect $best
+    dict set leaves $best [lreplace [dict get $leaves $best] 2 2 [expr {[lindex [dict get $leaves $best] 2] + 1}]]
+    dict set leaves $old [lreplace [dict get $leaves $old] 2 2 [expr {[lindex [dict get $leaves $old] 2] - 1}]]
+    puts [format "clock sink %s moved from %s to %s, %.0f um from its driver" [$inst getName] \
+      [$old getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+    incr moved
+  }
+  # Buffers whose nets are left with dummy loads alone go, up the tree.
+  set removed 1
+  set total 0
+  while {$removed} {
+    set removed 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} continue
+      set real 0
+      set dummies {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[dummy_clock_load $iterm]} { lappend dummies [$iterm getInst] } else { incr real }
+      }
+      if {$real} continue
+      foreach dummy $dummies { odb::dbInst_destroy $dummy }
+      odb::dbInst_destroy [$driver getInst]
+      odb::dbNet_destroy $net
+      incr removed
+      incr total
+    }
+  }
+  puts "clock buffers left without loads and removed: $total"
+  return $moved
+}
+
+
 # CLOCK GATE HOISTING
 # The tree builder gives a clock gate's input the arrival of a register, so
 # the gate's own delay and the tree below it make its registers late. Each
@@ -330,6 +466,58 @@ proc hoist_clock_gates {root_pattern threshold limit} {
     puts [format "clock gate %s moved up to %s, its registers %.3f ns late" [$gate getName] [$best getName] $excess]
   }
   return $moved
+}
+
+
+# EARLY CLOCK GATES
+# The counterpart of hoisting: a gate whose registers come earlier on
+# average than the ungated ones by more than the threshold gets a buffer
+# ahead of its clock pin, one at a time, until its registers' mean lies
+# within half a buffer's delay of the ungated mean. In run 16's top the
+# cancellation unit's gated registers were the chip's earliest core_clk
+# sinks (2.75 ns at the slow corner, the ungated ones 2.88 ns and later).
+# Returns the number of buffers inserted.
+proc delay_early_clock_gates {root_pattern threshold cell limit} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set gates {}
+  set gated {}
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
+    if {![string match $root_pattern [lindex [clock_root $inst] 0]]} continue
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output eq "NULL"} continue
+    set registers [downstream_registers $output]
+    if {![llength $registers]} continue
+    lappend gates [list $inst $registers]
+    lappend gated {*}$registers
+  }
+  set gated [lsort -unique $gated]
+  set plain {}
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] eq "NULL" || [lsearch -sorted -exact $gated [$inst getName]] >= 0} continue
+    if {[string match $root_pattern [lindex [clock_root $inst] 0]]} { lappend plain [$inst getName] }
+  }
+  set inserted 0
+  foreach entry $gates {
+    lassign $entry gate registers
+    set box [$gate getBBox]
+    set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+    set step 0.0
+    for {set count 0} {$count < $limit} {incr count} {
+      set excess [expr {[mean_register_arrival $registers] - [mean_register_arrival $plain]}]
+      if {$excess >= -$threshold || ($count > 0 && $excess >= -$step / 2.0)} break
+      insert_buffer -buffer_cell $cell -load_pins [get_pins [$gate getName]/CLK] -location $location \
+        -buffer_name clock_gate_delay_$inserted -net_name clock_gate_delay_net_$inserted
+      [[$gate findITerm CLK] getNet] setSigType CLOCK
+      estimate_parasitics -placement
+      set step [expr {[mean_register_arrival $registers] - [mean_register_arrival $plain] - $excess}]
+      incr inserted
+      puts [format "clock gate %s delayed by a buffer: its registers %.3f ns early, now %.3f ns" \
+        [$gate getName] [expr {-$excess}] [expr {-$excess - $step}]]
+    }
+  }
+  return $inserted
 }
 
 
