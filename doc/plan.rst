@@ -564,6 +564,29 @@ model). Three steps follow the tree, in ``flow/scripts/clock_roots.tcl``:
   model and 371 on Metal4's (run 16), since the gated branches, no longer
   overestimated, are the early ones there.
 
+At the top two further steps come before these, for the core clock only
+(commit 19922af):
+
+- A register further than 150 um from its leaf's driver, or on an inner
+  branch whose output comes more than 0.1 ns before the median leaf of its
+  gate, moves to the nearest leaf of the same gate within 150 um whose
+  output lies within 0.1 ns of that median and which has room under the
+  fanout limit. Buffers left with no load but the tree builder's dummy
+  loads go. The fill clock's registers stand in two groups 1.3 mm apart,
+  and the tree builder had hung twelve of the east group on two leaves of
+  the west half, a millimetre away: in run 16 they were the chip's latest
+  ``core_clk`` sinks (3.43 ns at the slow corner, the next 3.26 ns).
+- A clock gate whose registers come more than 0.05 ns earlier on average
+  than the plain ones gets a buffer ahead of its clock pin, one at a time,
+  until the means lie within half a buffer's delay. The cancellation
+  unit's gated tree came 0.073 ns early, and its registers were the chip's
+  earliest sinks in run 16 (2.75 ns).
+
+On run 16's stitched database at the tree stage (estimated wires, slow
+corner; a scratch build, commit 19922af's scripts) the two steps moved 51
+registers and one gate buffer, and the top's ``core_clk`` sinks spread
+2.951 to 3.248 ns instead of 2.821 to 3.773 ns.
+
 The partition's skew share of 0.2 ns is the spread of its own tree, judged
 on late arrivals at the slow corner. The derate on its branches belongs to
 the 0.31 ns derate share of the table above, so the clock report gives the
