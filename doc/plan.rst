@@ -585,7 +585,12 @@ At the top two further steps come before these, for the core clock only
 On run 16's stitched database at the tree stage (estimated wires, slow
 corner; a scratch build, commit 19922af's scripts) the two steps moved 51
 registers and one gate buffer, and the top's ``core_clk`` sinks spread
-2.951 to 3.248 ns instead of 2.821 to 3.773 ns.
+2.951 to 3.248 ns instead of 2.821 to 3.773 ns. Routed, in run 18 (``make
+signoff`` from a clean checkout of 19922af), the top's own sinks arrive
+2.858 to 3.202 ns after the pin at the slow corner, the ``core_clk`` skew
+over the chip reads 0.556 ns against 0.8 ns and the top's sinks lie
+0.111 ns outside the partitions' range against 0.25 ns (own clock
+report, runs/own_reports_run18.txt).
 
 The partition's skew share of 0.2 ns is the spread of its own tree, judged
 on late arrivals at the slow corner. The derate on its branches belongs to

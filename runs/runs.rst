@@ -545,6 +545,26 @@ propagated clocks. Area is the core area of the level.
      - 0
      - 0 (sign-off)
      - 5,753,495
+   * - `closure`_ run 18
+     - 19922af
+     - ``acq_corr``
+     - make signoff SIGNOFF_FLAGS=--record from a clean checkout; the partition's stages are those of run 16 (identical databases); sign-off (runs/signoff_acq_corr_run18.txt): OPEN, mutants (23 of 30, control 12 of 20: two survivors that run 16 proved equivalent were not settled within the time limit)
+     - +0.807
+     - 0
+     - +0.052 (sign-off's hold)
+     - --
+     - 0 (sign-off)
+     - 1,066,870
+   * - `closure`_ run 18
+     - 19922af
+     - ``acq_top``
+     - the same run: far and early core clock registers to a near leaf of their gate, a buffer ahead of the early gated tree; sign-off (runs/signoff_acq_top_run18.txt): OPEN, mutants and levels; every own report and the scan shift pass (runs/own_reports_run18.txt): skew over the chip 0.556 ns, top's match 0.111 ns
+     - +0.170
+     - 0
+     - +0.167 / +0.043
+     - 0
+     - 0 (sign-off)
+     - 5,753,495
 
 .. _lanes: lanes.rst
 .. _route: route.rst

@@ -11,35 +11,32 @@ residual banks, sequencer, cancellation unit and command decoder, six SRAM
 macros, and four copies of the hardened correlator partition `acq_corr`
 (nine code-phase lanes, a code memory and an energy memory each).
 
-![acq_top after routing, with the four partitions and six SRAMs (release 1.0, run 13, drawn by scripts/layout_picture.py as `make picture` draws it)](runs/acq_top_routed.png)
+![acq_top after routing, with the four partitions and six SRAMs (run 18, drawn by scripts/layout_picture.py as `make picture` draws it)](runs/acq_top_routed.png)
 
-![acq_corr after routing and fill (release 1.0, run 13)](runs/acq_corr_routed.png)
+![acq_corr after routing and fill (run 18)](runs/acq_corr_routed.png)
 
-The design is **not signed off**. Release 1.0 (git tag `v1.0`) is the
-best routed database so far, and both levels end SIGNOFF OPEN on it:
-`acq_top` on its mutant bar and `levels`
-(runs/signoff_acq_top_release.txt), `acq_corr` on its mutant bars
-(runs/signoff_acq_corr_release.txt). Every timing, electrical, clock,
-DRC, LVS, grid and IR check of the sign-off passes at both levels. Each
-open item stands in signoff/pending. The project's own reports pass but
-for the `core_clk` skew: 1.043 ns over the chip (limit 0.8 ns), 0.300 ns
-inside each partition (share 0.2 ns) and the top's own sinks 0.358 ns
-outside the partitions' range (share 0.25 ns)
-(runs/own_reports_release.txt).
+The design is **not signed off**. The best whole run is run 18
+(runs/closure.rst): one `make signoff SIGNOFF_FLAGS=--record` from a
+clean checkout of commit 19922af with an empty build folder, 3 hours 48
+minutes. Both levels end SIGNOFF OPEN on it: `acq_top` on its mutant bar
+and `levels` (runs/signoff_acq_top_run18.txt), `acq_corr` on its mutant
+bars (runs/signoff_acq_corr_run18.txt). Every timing, electrical, clock,
+DRC, LVS, grid and IR check of the sign-off passes at both levels, and
+every own report and the scan shift simulation pass
+(runs/own_reports_run18.txt). Each open item stands in signoff/pending.
+The figures below are run 18's; runs/signoff.csv holds the sign-off
+figures that its `--record` wrote.
 
-Release 1.0 is run 13 (runs/closure.rst): one `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of commit cbfbc8c with an
-empty build folder, 3 hours 6 minutes in all, followed by `make
-scan-shift` by hand, since a failing own report had stopped make before
-it (`make signoff` now calls it apart). Its databases are byte for byte
-those of run 12, the best trial run before it. The tag stands on the
-commit that records the run; its flow differs from cbfbc8c's only in the
-session that writes the timing views (no driving cell on their inputs),
-which no layout stage reads, and `make views` and `make picture` were run
-on it in the release folder.
+Release 1.0 (git tag `v1.0`) is run 13, one `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit cbfbc8c. It ended
+OPEN on the same items, but its own clock report failed the `core_clk`
+skew: 1.043 ns over the chip (limit 0.8 ns), 0.300 ns inside each
+partition (share 0.2 ns) and the top's own sinks 0.358 ns outside the
+partitions' range (share 0.25 ns) (runs/own_reports_release.txt). Run 18
+is not tagged.
 
-After release 1.0, main carries four flow changes (runs/closure.rst,
-runs 15 to 17):
+From the release to run 18, five flow changes (runs/closure.rst, runs 15
+to 18):
 
 - the first ECO pass at the top delays a leaf only below the latest
   register as the tree left it, once, where one buffer's delay fits
@@ -47,31 +44,19 @@ runs 15 to 17):
 - the partition's clock tree is built and balanced on Metal4's wire
   resistance and capacitance instead of the platform's clock wire model,
   which read the long gated branches 0.09 to 0.15 ns later than the plain
-  leaves against the extraction (commit ca61c16);
+  leaves against the extraction (commit ca61c16): the skew inside each
+  partition fell from 0.300 to 0.146 ns;
 - each gate that a partition input reaches gets an antenna diode beside
   it, not only the pin (commit e5fd788);
 - the top's second ECO pass repairs setup to 0.2 ns, since rerouting moved
-  paths by 0.155 ns (commit 609c376).
-
-Run 16 is one `make signoff` from a clean checkout of e5fd788 (3 hours 16
-minutes); run 17 rebuilt the top's last ECO passes with 609c376 from run
-16's databases and signed the top off again. Both levels end SIGNOFF OPEN
-as in the release: `acq_corr` on its mutant bars
-(runs/signoff_acq_corr_run16.txt: 24 of 30, control 12 of 20, setup
-+0.807 ns, hold +0.052 ns), `acq_top` on its mutant bar and `levels`
-(runs/signoff_acq_top_run17.txt: setup +0.209 ns, hold +0.041 ns, clock
-pin slew 102.6 ps, DRC and LVS clean). The skew inside each partition is
-now 0.146 ns (share 0.2 ns; 0.300 ns before), but the top's own tree came
-out wider on the new partitions: the own clock report of run 17 reads
-`core_clk` skew over the chip 0.876 ns against 0.8 ns and the top's sinks
-0.278 ns outside the partitions' range against 0.25 ns
-(runs/own_reports_run17.txt), where trial run 15 on the release's
-partitions read 0.696 ns and 0.127 ns. The latest top sinks sit behind the
-capture banks' fill clock gate, in a gated tree spread over 800 um; the
-top's tree on Metal4's model was not tried. Every other own report and the
-scan shift pass. The stricter antenna deck now flags gates at 6 places
-(28 in the release), the worst at a ratio of 225. The table below stays
-the release's.
+  paths by 0.155 ns (commit 609c376);
+- at the top's tree stage, a core clock register that the tree builder
+  hung on a leaf more than 150 um away, or on an early inner branch, moves
+  to a near leaf of its gate, and a gated tree that comes early gets a
+  buffer ahead of its gate (commit 19922af). In run 16 twelve fill clock
+  registers hung on two leaves a millimetre away and were the chip's
+  latest sinks: the skew over the chip was 0.885 ns and the top's match
+  0.286 ns; in run 18 they are 0.556 ns and 0.111 ns.
 
 What changed from run 8 to the release (runs/closure.rst, diode trial and
 runs 10 to 13):
@@ -95,47 +80,48 @@ runs 10 to 13):
   in mode func, where the first two passes time the top.
 
 An own run of a stricter copy of the kit's antenna deck, which 'signoff
-help closing' gives and sign-off does not run, still flags gates behind
-26 partition inputs in run 11's GDS, the release's layout (16 above a
-ratio of 220, up to 453), against 72 in run 8's (runs/closure.rst, run
-11), and gates at 6 places in runs 16 and 17 (2 inside a partition at 225,
-4 at the top at 201 to 204), after the partition's diodes beside its input
-gates. It is not a project check and is listed here as a known weakness.
+help closing' gives and sign-off does not run, flagged gates behind 26
+partition inputs in run 11's GDS, the release's layout (16 above a ratio
+of 220, up to 453), against 72 in run 8's (runs/closure.rst, run 11), and
+gates at 6 places in runs 16 and 17 (2 inside a partition at 225, 4 at
+the top at 201 to 204; that help lets a ratio up to 220 stand), after the
+partition's diodes beside its input gates. Run 18's GDS reads the same:
+6 places, 2 inside u_corr2 at 225 and 4 at the top at 200 to 201. It is not a
+project check and is listed here as a known weakness.
 
 ## Targets
 
-Figures from the release run (run 13, commit cbfbc8c, from a clean
-checkout): both levels' sign-off with `--record`
-(runs/signoff_acq_corr_release.txt, runs/signoff_acq_top_release.txt;
-runs/signoff.csv holds their figures), the own reports and the scan shift
-simulation (runs/own_reports_release.txt). Figures of the top rest on the
-partition's Liberty abstract, and the power and IR drop on the typical
-corner: both are estimates in that respect.
+Figures from run 18 (commit 19922af, from a clean checkout): both levels'
+sign-off with `--record` (runs/signoff_acq_corr_run18.txt,
+runs/signoff_acq_top_run18.txt; runs/signoff.csv holds their figures),
+the own reports and the scan shift simulation (runs/own_reports_run18.txt).
+Figures of the top rest on the partition's Liberty abstract, and the power
+and IR drop on the typical corner: both are estimates in that respect.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV | 8.333 ns | `acq_corr` setup +0.845 ns, hold +0.049 ns; `acq_top` setup +0.115 ns (func, slow), +0.492 ns (shift, slow), hold +0.042 ns (fast) | sign-off |
-| flat timing over both levels | setup and hold at least 0 | setup +0.115 ns func, +0.386 ns shift; hold +0.198 ns slow, +0.038 ns fast, in both modes | own report |
+| core clock, slow corner, 5% OCV | 8.333 ns | `acq_corr` setup +0.807 ns, hold +0.052 ns; `acq_top` setup +0.170 ns (func, slow), +0.712 ns (shift, slow), hold +0.043 ns (fast) | sign-off |
+| flat timing over both levels | setup and hold at least 0 | setup +0.170 ns func, +0.626 ns shift; hold +0.167 ns slow, +0.043 ns fast, in both modes | own report |
 | search pass | at most 2,080 cycles | 2,066.7 cycles (`FIGURE search_pass_cycles`) | bench `test=workload` |
 | cancellation pass | at most 2,080 cycles | 2,056 cycles (`FIGURE cancel_pass_cycles`) | bench `test=workload` |
 | decision path | at most 18 cycles | 12 cycles; an assertion holds 18 in every bench run | bench, every run |
 | cells per partition | about 17,000 (`LANES` 8 to 14) | 16,766 at `LANES = 9` | sign-off, `acq_corr` |
 | top's own cells | ceiling 28,000 | 25,662 at synthesis | sign-off, `acq_top` |
-| partition utilization | 52% within two points, routed | 53.6% | own floorplan report |
+| partition utilization | 52% within two points, routed | 53.5% | own floorplan report |
 | outline | 2:1 | 3,425.28 x 1,712.34 um (2.0004) | own floorplan report |
 | channels between partitions | at most 30 um | 29.76 um | own floorplan report |
-| `core_clk` insertion | 5.1 ns, slow with derate | 3.10 ns (partitions), 3.46 ns (top's own sinks) | own clock report |
-| `core_clk` skew | 0.8 ns, slow with derate | 1.043 ns over the chip; 0.300 ns inside each partition (share 0.2 ns); pin to partition pin 1.179 to 1.184 ns (share 1.4 ns) | own clock report |
-| `core_clk` port registers | port skew 0.5 ns | 0.119 ns | sign-off |
-| clock pin slew | 150 ps, typical corner | 106.7 ps | sign-off |
-| `rx_fclk` skew | 0.5 ns | 0.254 ns | own clock report |
-| per-lane capture budget | within 0.6 ns either way | all 20 lane and edge figures within, at both corners (-0.107 to +0.442 ns slow, -0.057 to +0.157 ns fast) | own capture report |
-| static IR drop | 1.0% partition, 1.5% top, 2.5% per rail | partition 0.073% / 0.089%, top 0.165% / 0.168%, sums 0.239% / 0.257% (VDD / VSS) | sign-off, own sum |
-| DRC, LVS, grid, electrical | clean | clean at both levels; largest capacitance at the top 255 fF (limit 300 fF) | sign-off |
-| power, bench workload | -- | 123.4 mW (top, each partition counted at 22.8 mW) | sign-off |
+| `core_clk` insertion | 5.1 ns, slow with derate | 3.11 to 3.13 ns (partitions), 3.20 ns (top's own sinks) | own clock report |
+| `core_clk` skew | 0.8 ns, slow with derate | 0.556 ns over the chip; 0.146 ns inside each partition (share 0.2 ns); pin to partition pin 1.169 to 1.179 ns (share 1.4 ns); top's own sinks 0.111 ns outside the partitions' range (share 0.25 ns) | own clock report |
+| `core_clk` port registers | port skew 0.5 ns | 0.220 ns | sign-off |
+| clock pin slew | 150 ps, typical corner | 99.2 ps | sign-off |
+| `rx_fclk` skew | 0.5 ns | 0.203 ns | own clock report |
+| per-lane capture budget | within 0.6 ns either way | all 20 lane and edge figures within, at both corners (-0.090 to +0.430 ns slow, -0.056 to +0.153 ns fast) | own capture report |
+| static IR drop | 1.0% partition, 1.5% top, 2.5% per rail | partition 0.071% / 0.067%, top 0.192% / 0.211%, sums 0.263% / 0.278% (VDD / VSS) | sign-off, own sum |
+| DRC, LVS, grid, electrical | clean | clean at both levels; largest capacitance at the top 263.8 fF (limit 300 fF) | sign-off |
+| power, bench workload | -- | 124.4 mW (top, each partition counted at 23.05 mW) | sign-off |
 | scan | every chain shifts in mode `shift` | partition 2 chains (1,260 and 1,261 flops) and top 8 chains (1,740 to 1,742 flops, resets released and asserted) pass on the routed netlists | `make scan-shift` |
 | coverage | 90% of lines and branches | top 99.56% lines, 97.24% branches; partition 100% and 96.82% | sign-off |
-| mutants | 85% (control 70%) | `acq_top` 24 of 30, control 17 of 20; `acq_corr` 23 of 30 (24 in run 11), control 12 of 20 | sign-off |
+| mutants | 85% (control 70%) | `acq_top` 24 of 30, control 17 of 20; `acq_corr` 23 of 30 (24 in runs 11 and 16), control 12 of 20 | sign-off |
 | sign-off | SIGNOFF PASS at both levels | `acq_corr` OPEN (mutants); `acq_top` OPEN (mutants, levels) | sign-off |
 
 ## What is closed and what is open
@@ -149,25 +135,19 @@ the flow from RTL to GDS at both levels: scan stitching with lockup and
 synchronizer rules, clock trees with gate hoisting, wide-net splitting and
 partition leaf balancing, the power grid, routing, routed ECO passes (two
 in mode func, and at the top a third in mode shift), antenna repair, fill
-and streaming, and the hand-off views (`make views`). In the release run
-every layout, timing, electrical, clock and logic check of the sign-off
-passes at both levels, and the own flat timing, per-lane capture,
-`rx_fclk` skew, SRAM read, floorplan, IR sum and scan shift reports pass.
+and streaming, and the hand-off views (`make views`). In run 18 every layout, timing,
+electrical, clock and logic check of the sign-off passes at both levels,
+and every own report passes: flat timing, the `core_clk` and `rx_fclk`
+clock report, per-lane capture, SRAM read, floorplan, IR sum and the scan
+shift simulation.
 
 Open, each with a row in signoff/pending or a line in runs/closure.rst:
 
-- the mutant bars of both levels (`acq_top` 24 of 30, `acq_corr` 23 of 30
-  in the release run and 24 in runs 11 and 16, and 12 of 20 in control
-  logic), after three added tests each, and the top's `levels` check,
-  which waits for the partition's PASS;
-- in the own reports, the `core_clk` skew over the chip and the top's
-  match. In the release: 1.043 ns over the chip, from the first ECO pass's
-  leaf delays, whose ceiling rose round by round, and 0.300 ns inside each
-  partition, from branches balanced on the platform's clock wire model
-  (runs/closure.rst, runs 13 and 14). On main (run 17): 0.876 ns over the
-  chip and the top's sinks 0.278 ns outside the partitions' range, with
-  the partitions' own skew at 0.146 ns; the latest top sinks are the
-  capture banks' gated fill clock tree (runs/closure.rst, runs 16 and 17);
+- the mutant bars of both levels (`acq_top` 24 of 30; `acq_corr` 23 of
+  30 in the release run and in run 18, where the command's proof did not
+  settle two survivors that run 16's proved equivalent, and 24 in runs 11
+  and 16; 12 of 20 in control logic), after three added tests each, and
+  the top's `levels` check, which waits for the partition's PASS;
 - the stricter antenna reading (above), not a sign-off check.
 
 ## RTL freeze
