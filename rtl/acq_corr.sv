@@ -190,6 +190,7 @@ module acq_corr #(
   // CODE
   logic [31:0] code_read_data;
   logic        peak_code_read;
+  logic        code_fetch;
   logic [4:0]  peak_code_word;
 
   corr_code #(
@@ -209,6 +210,7 @@ module acq_corr #(
     .request       (code_req_q),
     .request_word  (code_req_word_q),
     .chip          (row_chip[0]),
+    .fetch         (code_fetch),
     .read_data     (code_read_data),
     .request_data  (code_data),
     .request_valid (code_data_valid)
@@ -306,6 +308,7 @@ module acq_corr #(
     .energy_read      (energy_read),
     .energy_address   (energy_address),
     .code_data        (code_read_data),
+    .code_busy        (code_fetch),
     .code_read        (peak_code_read),
     .code_word        (peak_code_word),
     .peak_valid       (peak_valid),

@@ -16,6 +16,7 @@ module corr_code #(
   input  logic        request,
   input  logic [4:0]  request_word,
   output logic        chip,           // chip of lane 0, two cycles ahead of its sample
+  output logic        fetch,          // the stream takes the memory port this cycle
   output logic [31:0] read_data,
   output logic [31:0] request_data,
   output logic        request_valid
@@ -67,7 +68,6 @@ module corr_code #(
   logic        opening;
   logic [10:0] position;
   logic [11:0] remaining;
-  logic        fetch;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -90,8 +90,7 @@ module corr_code #(
     end
   end
 
-  // A word is read only when the stream enters it. The wrapper keeps it on
-  // read_data for the 64 positions that follow.
+  // A word is read only when the stream enters it.
   assign fetch = active & (opening | (position[5:0] == 6'd0));
 
   // CODE MEMORY
@@ -120,6 +119,30 @@ module corr_code #(
     .read_data  (read_data)
   );
 
+  // STREAM WORD
+  // Peak and request reads may use the port while a pass runs, so a fetched
+  // word is kept here for its 64 positions and read_data only on arrival.
+  logic        fetch_1;
+  logic        fetch_2;
+  logic [31:0] stream_word;
+  logic [31:0] word;
+
+  assign word = fetch_2 ? read_data : stream_word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_1     <= 1'b0;
+      fetch_2     <= 1'b0;
+      stream_word <= '0;
+    end else begin
+      fetch_1 <= fetch;
+      fetch_2 <= fetch_1;
+      if (fetch_2) begin
+        stream_word <= read_data;
+      end
+    end
+  end
+
   // CHIP SELECT
   logic       select_valid_1;
   logic       select_valid_2;
@@ -139,7 +162,7 @@ module corr_code #(
       select_bit_1   <= position[5:1];
       select_bit_2   <= select_bit_1;
       if (select_valid_2) begin
-        chip <= read_data[select_bit_2];
+        chip <= word[select_bit_2];
       end
     end
   end

@@ -16,6 +16,7 @@ module corr_peak (
   output logic        energy_read,
   output logic [8:0]  energy_address,
   input  logic [31:0] code_data,
+  input  logic        code_busy,
   output logic        code_read,
   output logic [4:0]  code_word,
   output logic        peak_valid,
@@ -57,9 +58,9 @@ module corr_peak (
     end
   end
 
-  // REREAD SEQUENCE
-  // report[0] and report[1] drive the two reads, report[2] and report[3]
-  // see their data on the memory outputs.
+  // NEIGHBOUR READS
+  // report[0] and report[1] drive the two energy reads, report[2] and
+  // report[3] see their data on the memory outputs.
   logic [3:0]  report;
   logic [10:0] low_phase;
   logic [10:0] high_phase;
@@ -81,13 +82,40 @@ module corr_peak (
 
   assign energy_read    = report[0] | report[1];
   assign energy_address = report[0] ? low_phase[10:2] : high_phase[10:2];
-  assign code_read      = report[0] | report[1];
-  assign code_word      = report[0] ? first_word : first_word + 5'd1;
+
+  // CODE READS
+  // A pass of the next sweep may already fetch its code words. The fetch
+  // keeps the port, and each code read here waits for a free cycle.
+  logic [1:0] code_wanted;
+  logic       code_second;
+  logic [1:0] code_issued_1;
+  logic [1:0] code_issued_2;
+
+  assign code_read   = (|code_wanted) & ~code_busy;
+  assign code_second = ~code_wanted[0];
+  assign code_word   = code_second ? first_word + 5'd1 : first_word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      code_wanted   <= '0;
+      code_issued_1 <= '0;
+      code_issued_2 <= '0;
+    end else begin
+      if (result_valid && result_last) begin
+        code_wanted <= 2'b11;
+      end else if (code_read) begin
+        code_wanted <= {code_wanted[1] & code_wanted[0], 1'b0};
+      end
+      code_issued_1 <= {code_read & code_second, code_read & ~code_second};
+      code_issued_2 <= code_issued_1;
+    end
+  end
 
   // NEIGHBOUR SELECT
   logic [15:0] low_entry;
   logic [15:0] high_entry;
   logic [15:0] low_held;
+  logic [15:0] high_held;
   logic [31:0] code_held;
 
   assign low_entry  = (low_phase == pending_phase) ? pending_value : energy_data[{low_phase[1:0], 4'd0} +: 16];
@@ -96,14 +124,24 @@ module corr_peak (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       low_held  <= '0;
+      high_held <= '0;
       code_held <= '0;
-    end else if (report[2]) begin
-      low_held  <= low_entry;
-      code_held <= code_data;
+    end else begin
+      if (report[2]) begin
+        low_held <= low_entry;
+      end
+      if (report[3]) begin
+        high_held <= high_entry;
+      end
+      if (code_issued_2[0]) begin
+        code_held <= code_data;
+      end
     end
   end
 
   // REPORT
+  // The second code word comes with the high neighbour, or up to two
+  // cycles later where fetches held its reads back.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       peak_valid  <= 1'b0;
@@ -116,14 +154,14 @@ module corr_peak (
       peak_code0  <= '0;
       peak_code1  <= '0;
     end else begin
-      peak_valid <= report[3];
-      if (report[3]) begin
+      peak_valid <= code_issued_2[1];
+      if (code_issued_2[1]) begin
         peak_energy <= best_energy;
         peak_phase  <= best_phase;
         peak_i      <= best_i;
         peak_q      <= best_q;
         peak_nbr_lo <= low_held;
-        peak_nbr_hi <= high_entry;
+        peak_nbr_hi <= report[3] ? high_entry : high_held;
         peak_code0  <= code_held;
         peak_code1  <= code_data;
       end

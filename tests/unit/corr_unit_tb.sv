@@ -91,6 +91,7 @@ module corr_bench #(
   longint      expect_e    [2048];
   int          stored      [2048];   // energy memory as the partition should hold it
   bit          computed    [2048];
+  bit          commanded   [2048];
   int unsigned random_state;
   int          cycle;
   string       name;
@@ -155,9 +156,7 @@ module corr_bench #(
         fail("unexpected energy result");
       end else begin
         int phase;
-        int offset;
         phase = result_queue.pop_front();
-        offset = (phase - sweep_first_phase) & 2047;
         if (dut.result_phase != 11'(phase)) begin
           fail($sformatf("result phase %0d, expected %0d", dut.result_phase, phase));
         end
@@ -168,7 +167,7 @@ module corr_bench #(
         if (longint'(dut.result_energy) != expect_e[phase]) begin
           fail($sformatf("phase %0d energy %0d, expected %0d", phase, dut.result_energy, expect_e[phase]));
         end
-        if (dut.result_commanded != (offset < sweep_count)) begin
+        if (dut.result_commanded != commanded[phase]) begin
           fail($sformatf("phase %0d commanded flag wrong", phase));
         end
       end
@@ -312,8 +311,9 @@ module corr_bench #(
       expect_e[phase] = energy;
       stored[phase] = (shifted > 65535) ? 65535 : int'(shifted);
       computed[phase] = 1;
+      commanded[phase] = ((phase - sweep_first_phase) & 2047) < sweep_count;
       result_queue.push_back(phase);
-      if (((phase - sweep_first_phase) & 2047) < sweep_count) begin
+      if (commanded[phase]) begin
         if (!found || energy > best) begin
           found = 1;
           best = energy;
@@ -407,14 +407,70 @@ module corr_bench #(
     end
   endtask
 
-  task automatic run_sweep(input int user, input int first_phase, input int count, input int freq,
-                           input int shift, input string label);
-    int done_before;
-    int peaks_before;
+  // Exactly one report since the given count, on time and equal to the reference.
+  task automatic check_report(input string label, input int user, input int phase, input int peaks_before);
     int chip0;
     int word0;
     int low;
     int high;
+
+    if (peak_valid_count - peaks_before != 1) begin
+      fail($sformatf("%s: %0d peak reports", label, peak_valid_count - peaks_before));
+    end else if (peak_valid_cycle - pass_done_cycle > 4 || peak_valid_cycle <= pass_done_cycle) begin
+      fail($sformatf("%s: peak_valid %0d cycles after pass_done", label, peak_valid_cycle - pass_done_cycle));
+    end
+
+    low   = (phase - 1) & 2047;
+    high  = (phase + 1) & 2047;
+    chip0 = ((2048 - phase) & 2047) / 2;
+    word0 = chip0 / 32;
+    if (int'(held_phase) != phase) begin
+      fail($sformatf("%s: peak phase %0d, expected %0d", label, held_phase, phase));
+    end
+    if (longint'(held_energy) != expect_e[phase]) begin
+      fail($sformatf("%s: peak energy %0d, expected %0d", label, held_energy, expect_e[phase]));
+    end
+    if ($signed(held_i) != expect_i[phase] || $signed(held_q) != expect_q[phase]) begin
+      fail($sformatf("%s: peak sums %0d %0d, expected %0d %0d", label,
+                     $signed(held_i), $signed(held_q), expect_i[phase], expect_q[phase]));
+    end
+    if (int'(held_lo) != stored[low] || int'(held_hi) != stored[high]) begin
+      fail($sformatf("%s: neighbours %0d %0d, expected %0d %0d", label, held_lo, held_hi, stored[low], stored[high]));
+    end
+    if (held_code0 != code_memory[32 * user + word0] || held_code1 != code_memory[32 * user + (word0 + 1) % 32]) begin
+      fail($sformatf("%s: peak code words %08x %08x, expected %08x %08x", label, held_code0, held_code1,
+                     code_memory[32 * user + word0], code_memory[32 * user + (word0 + 1) % 32]));
+    end
+  endtask
+
+  task automatic request_words(input string label);
+    for (int r = 0; r < 3; r++) begin
+      @(negedge clk);
+      code_req      = 1;
+      code_req_word = 5'(next_random());
+      @(negedge clk);
+      code_req      = 0;
+      repeat (int'(next_random() % 6)) @(negedge clk);
+    end
+    @(negedge clk);
+    code_req      = 1;
+    code_req_word = 5'(next_random());
+    @(negedge clk);
+    code_req_word = 5'(next_random());
+    @(negedge clk);
+    code_req      = 0;
+    repeat (8) @(negedge clk);
+    if (request_cycle.size() != 0) begin
+      fail($sformatf("%s: %0d code requests unanswered", label, request_cycle.size()));
+      request_cycle.delete();
+      request_word.delete();
+    end
+  endtask
+
+  task automatic run_sweep(input int user, input int first_phase, input int count, input int freq,
+                           input int shift, input string label);
+    int done_before;
+    int peaks_before;
 
     sweep_user        = user;
     sweep_first_phase = first_phase;
@@ -444,63 +500,114 @@ module corr_bench #(
     if (pass_done_count - done_before != sweep_passes) begin
       fail($sformatf("%s: %0d pass_done pulses for %0d passes", label, pass_done_count - done_before, sweep_passes));
     end
-    if (peak_valid_count - peaks_before != 1) begin
-      fail($sformatf("%s: %0d peak reports", label, peak_valid_count - peaks_before));
-    end else if (peak_valid_cycle - pass_done_cycle > 4 || peak_valid_cycle <= pass_done_cycle) begin
-      fail($sformatf("%s: peak_valid %0d cycles after pass_done", label, peak_valid_cycle - pass_done_cycle));
-    end
     if (result_queue.size() != 0) begin
       fail($sformatf("%s: %0d energy results missing", label, result_queue.size()));
       result_queue.delete();
     end
-
-    // PEAK REPORT
-    low   = (peak_expect_phase - 1) & 2047;
-    high  = (peak_expect_phase + 1) & 2047;
-    chip0 = ((2048 - peak_expect_phase) & 2047) / 2;
-    word0 = chip0 / 32;
-    if (int'(held_phase) != peak_expect_phase) begin
-      fail($sformatf("%s: peak phase %0d, expected %0d", label, held_phase, peak_expect_phase));
-    end
-    if (longint'(held_energy) != expect_e[peak_expect_phase]) begin
-      fail($sformatf("%s: peak energy %0d, expected %0d", label, held_energy, expect_e[peak_expect_phase]));
-    end
-    if ($signed(held_i) != expect_i[peak_expect_phase] || $signed(held_q) != expect_q[peak_expect_phase]) begin
-      fail($sformatf("%s: peak sums wrong", label));
-    end
-    if (int'(held_lo) != stored[low] || int'(held_hi) != stored[high]) begin
-      fail($sformatf("%s: neighbours %0d %0d, expected %0d %0d", label, held_lo, held_hi, stored[low], stored[high]));
-    end
-    if (held_code0 != code_memory[32 * user + word0] || held_code1 != code_memory[32 * user + (word0 + 1) % 32]) begin
-      fail($sformatf("%s: peak code words wrong", label));
-    end
+    check_report(label, user, peak_expect_phase, peaks_before);
     check_memory();
     $display("%s: %s: span %0d in %0d passes, peak %0d energy %0d, neighbours %0d %0d, report %0d cycles after pass_done",
              name, label, sweep_span, sweep_passes, held_phase, held_energy, held_lo, held_hi,
              peak_valid_cycle - pass_done_cycle);
 
-    // CODE WORD REQUESTS
-    for (int r = 0; r < 3; r++) begin
-      @(negedge clk);
-      code_req      = 1;
-      code_req_word = 5'(next_random());
-      @(negedge clk);
-      code_req      = 0;
-      repeat (int'(next_random() % 6)) @(negedge clk);
+    request_words(label);
+  endtask
+
+  // The second sweep's first pass_start comes gap cycles after the earliest
+  // cycle the partition timing allows. The two phase ranges, guard phases
+  // included, lie apart, so the reference of both sweeps is held at once.
+  task automatic run_sweep_pair(input int gap);
+    int          user        [2];
+    int          first_phase [2];
+    int          count       [2];
+    int          span        [2];
+    int          passes      [2];
+    int          peak        [2];
+    string       label       [2];
+    logic [15:0] samples     [2][2048];
+    int          shift;
+    int          done_before;
+    int          peaks_before;
+
+    // REFERENCE OF BOTH SWEEPS
+    shift          = 10 + int'(next_random() % 10);
+    user[0]        = int'(next_random() % 16);
+    user[1]        = (user[0] + 1 + int'(next_random() % 15)) % 16;
+    first_phase[0] = int'(next_random() % 2048);
+    first_phase[1] = (first_phase[0] + 512 + int'(next_random() % 1024)) % 2048;
+    passes[0]      = 1 + gap % 3;
+    passes[1]      = 1 + int'(next_random() % 3);
+    for (int p = 0; p < 2048; p++) begin
+      computed[p] = 0;
+    end
+    for (int s = 0; s < 2; s++) begin
+      span[s]  = (passes[s] - 1) * LANES + 1 + int'(next_random() % LANES);
+      span[s]  = (span[s] < 3) ? 3 : span[s];
+      count[s] = span[s] - 2;
+      label[s] = $sformatf("gap %0d sweep %0d", gap, s);
+
+      sweep_user        = user[s];
+      sweep_first_phase = first_phase[s];
+      sweep_count       = count[s];
+      sweep_freq        = 0;
+      sweep_shift       = shift;
+      code_window(user[s], (first_phase[s] + int'(next_random() % count[s])) % 2048, 50, 30);
+      compute_reference();
+      peak[s]    = peak_expect_phase;
+      samples[s] = window;
+    end
+
+    // PASSES
+    @(negedge clk);
+    cfg_energy_shift = 5'(shift);
+    done_before  = pass_done_count;
+    peaks_before = peak_valid_count;
+    for (int s = 0; s < 2; s++) begin
+      sweep_user        = user[s];
+      sweep_first_phase = first_phase[s];
+      sweep_count       = count[s];
+      sweep_span        = span[s];
+      sweep_passes      = passes[s];
+      window            = samples[s];
+      if (s == 1) begin
+        for (int c = 0; c < gap; c++) begin
+          @(negedge clk);
+          smp_valid = 0;
+          smp_data  = 16'(next_random());
+        end
+      end
+      for (int k = 0; k < passes[s]; k++) begin
+        run_pass(k);
+        // The first sweep's report comes during this pass and is checked
+        // before the second report can replace it.
+        if (s == 1 && k == 0) begin
+          check_report(label[0], user[0], peak[0], peaks_before);
+        end
+      end
     end
     @(negedge clk);
-    code_req      = 1;
-    code_req_word = 5'(next_random());
-    @(negedge clk);
-    code_req_word = 5'(next_random());
-    @(negedge clk);
-    code_req      = 0;
+    smp_valid = 0;
+
+    for (int c = 0; c < 200 && peak_valid_count - peaks_before < 2; c++) begin
+      @(negedge clk);
+    end
     repeat (8) @(negedge clk);
-    if (request_cycle.size() != 0) begin
-      fail($sformatf("%s: %0d code requests unanswered", label, request_cycle.size()));
-      request_cycle.delete();
-      request_word.delete();
+
+    // SECOND REPORT AND MEMORY
+    if (pass_done_count - done_before != passes[0] + passes[1]) begin
+      fail($sformatf("%s: %0d pass_done pulses for %0d passes", label[1], pass_done_count - done_before,
+                     passes[0] + passes[1]));
     end
+    if (result_queue.size() != 0) begin
+      fail($sformatf("%s: %0d energy results missing", label[1], result_queue.size()));
+      result_queue.delete();
+    end
+    check_report(label[1], user[1], peak[1], peaks_before + 1);
+    check_memory();
+    $display("%s: gap %0d: %0d and %0d passes, peaks %0d and %0d, second report %0d cycles after pass_done",
+             name, gap, passes[0], passes[1], peak[0], held_phase, peak_valid_cycle - pass_done_cycle);
+
+    request_words(label[1]);
   endtask
 
   // SEQUENCE
@@ -584,6 +691,11 @@ module corr_bench #(
       random_window(int'(next_random() % 128));
       run_sweep(6, int'(next_random() % 2048), 1 + int'(next_random() % (3 * LANES)),
                 int'(next_random() % 65536), int'(next_random() % 24), $sformatf("random %0d", k));
+    end
+
+    // next sweep at the earliest pass_start and up to 30 cycles later
+    for (int gap = 0; gap <= 30; gap++) begin
+      run_sweep_pair(gap);
     end
 
     $display("%s: %s with %0d errors", name, (errors == 0) ? "PASS" : "FAIL", errors);
