@@ -82,6 +82,11 @@ set_false_path -hold -from [get_cells u_rx_fifo/entry*] -to [get_clocks core_clk
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks rx_fclk] -to [get_pins u_capture_banks/u_overflow_sync/*/D]
 set_false_path -hold -from [get_clocks rx_fclk] -to [get_pins u_capture_banks/u_overflow_sync/*/D]
 
+# Receiver clock toggle into its two-stage synchronizer, watched for a
+# stopped rx_fclk.
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks rx_fclk] -to [get_pins u_capture_banks/u_rx_clock_sync/*/D]
+set_false_path -hold -from [get_clocks rx_fclk] -to [get_pins u_capture_banks/u_rx_clock_sync/*/D]
+
 # CORE TO RECEIVER
 # Read pointer, Gray coded, into its three-stage synchronizer.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins u_rx_fifo/u_rd_pointer_sync/*/D]
@@ -92,7 +97,8 @@ set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pin
 set_false_path -hold -from [get_clocks core_clk] -to [get_pins u_rx_capture/u_capture_sync/*/D]
 
 # The flush clears the receiver's flush synchronizer asynchronously and is
-# released on rx_fclk edges, like a reset.
+# released on rx_fclk edges, like a reset. It is pulsed only once the core
+# has seen rx_fclk stopped, so the clear never meets a running receiver.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins u_clock_reset/u_rx_flush_sync/*/RESET_B]
 set_false_path -hold -from [get_clocks core_clk] -to [get_pins u_clock_reset/u_rx_flush_sync/*/RESET_B]
 

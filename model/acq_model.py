@@ -361,7 +361,7 @@ class AcqModel:
     def _advance(self):
         while self.queue:
             serial, packet = self.queue[0]
-            if packet[0] >> 28 == OP_LOAD and not self.full_order:
+            if packet[0] >> 28 == OP_LOAD and not self.full_order and self.capture_enabled:
                 return
             self.queue.popleft()
             first_result = len(self.results)
@@ -393,6 +393,8 @@ class AcqModel:
             self.samples_dropped = 0
 
     def _load(self):
+        if not self.full_order:
+            return
         bank = self.banks[self.full_order.pop(0)]
         self.residual_i, self.residual_q = unpack_samples(bank.samples)
         self.residual_start = bank.start_count

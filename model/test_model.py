@@ -346,6 +346,16 @@ def test_partial_window_is_discarded_by_burst_end_and_receiver_reset():
     assert engine.feed(model.cmd_drops()) == [0x60000002, 0]
 
 
+def test_load_with_capture_disabled_and_no_full_bank_ends():
+    engine = model.AcqModel()
+    engine.feed(model.cmd_capture(False))
+    assert engine.feed(model.cmd_load() + model.cmd_capture(True) + model.cmd_status()) == [0x50000A20, 0]
+    assert not engine.blocked
+    engine.receive(np.zeros(10, dtype=np.int64))
+    assert engine.feed(model.cmd_load()) == []
+    assert engine.blocked
+
+
 def test_core_reset_keeps_memories():
     engine = loaded_engine([model.UserSignal(4, 1234, 1064, 20.0, 1.0)])
     engine.feed(model.cmd_reg_write(0, 4))

@@ -11,6 +11,7 @@ module acq_capture_banks (
   input  logic [15:0] rd_data,
   output logic        rd_en,
   input  logic        overflow_toggle,
+  input  logic        rx_clock_toggle,
   output logic        rx_flush,
 
   // load pass
@@ -170,10 +171,10 @@ module acq_capture_banks (
   assign bank_state_a = state[0];
   assign bank_state_b = state[1];
 
-  // BURST END AND FLUSH
+  // BURST END
+  // A receiver reset discards the filling window itself and ends the burst.
   logic       burst_active;
   logic [3:0] idle_count;
-  logic [2:0] flush_count;
 
   assign burst_end = burst_active && !pop && idle_count == 4'd15;
 
@@ -181,10 +182,11 @@ module acq_capture_banks (
     if (!rst_n) begin
       burst_active <= 1'b0;
       idle_count <= '0;
-      flush_count <= '0;
-      rx_flush <= 1'b0;
     end else begin
-      if (pop) begin
+      if (!rx_core_rst_n) begin
+        burst_active <= 1'b0;
+        idle_count <= '0;
+      end else if (pop) begin
         burst_active <= 1'b1;
         idle_count <= '0;
       end else if (burst_end) begin
@@ -192,8 +194,52 @@ module acq_capture_banks (
       end else if (burst_active) begin
         idle_count <= idle_count + 4'd1;
       end
+    end
+  end
 
-      if (burst_end) begin
+  // RECEIVER FLUSH
+  // rx_fclk counts as stopped once its toggle has not changed for eight
+  // cycles, three times its 50 MHz period. The flush is pulsed only then,
+  // so its asynchronous clear never meets a running receiver. A receiver
+  // reset holds the toggle, so the watch restarts after it.
+  logic       clock_level;
+  logic       clock_last;
+  logic       rx_running;
+  logic [2:0] quiet_count;
+  logic       rx_stopped;
+  logic [2:0] flush_count;
+
+  acq_sync #(.WIDTH(1), .STAGES(2)) u_rx_clock_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (rx_clock_toggle),
+    .q     (clock_level)
+  );
+
+  assign rx_stopped = rx_running && rx_core_rst_n && clock_level == clock_last && quiet_count == 3'd7;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clock_last <= 1'b0;
+      rx_running <= 1'b0;
+      quiet_count <= '0;
+      flush_count <= '0;
+      rx_flush <= 1'b0;
+    end else begin
+      clock_last <= clock_level;
+      if (!rx_core_rst_n) begin
+        rx_running <= 1'b0;
+        quiet_count <= '0;
+      end else if (clock_level != clock_last) begin
+        rx_running <= 1'b1;
+        quiet_count <= '0;
+      end else if (rx_stopped) begin
+        rx_running <= 1'b0;
+      end else if (rx_running) begin
+        quiet_count <= quiet_count + 3'd1;
+      end
+
+      if (rx_stopped) begin
         rx_flush <= 1'b1;
         flush_count <= 3'd7;
       end else if (flush_count != 3'd0) begin

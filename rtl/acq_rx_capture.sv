@@ -10,7 +10,8 @@ module acq_rx_capture (
   output logic        wr_en,
   output logic [15:0] wr_data,
   input  logic        wr_full,
-  output logic        overflow_toggle
+  output logic        overflow_toggle,
+  output logic        clock_toggle
 );
 
   logic       rx_clk_n;
@@ -96,15 +97,25 @@ module acq_rx_capture (
     end
   end
 
-  // The flush does not clear the first half, which must load on the second
-  // rising edge after rx_fclk restarts. Holding off writes until the
-  // synchronized flush releases drops the held sample, and by then both
-  // halves have been refilled from the new burst.
+  // The flush comes only while rx_fclk is stopped, so flush_rst_n never
+  // changes near a rising edge. It does not clear the first half, which
+  // must load on the second rising edge after rx_fclk restarts. Holding off
+  // writes until the synchronized flush releases drops the held sample, and
+  // by then both halves have been refilled from the new burst.
   assign sample_done = first_half & assembly_loaded & ~rise_frame & ~fall_frame & capture_on & flush_rst_n;
 
   // FIFO WRITE
   assign wr_en = sample_done & ~wr_full;
   assign wr_data = {first_data, rise_data, fall_data};
+
+  // CLOCK ACTIVITY
+  always_ff @(posedge rx_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clock_toggle <= 1'b0;
+    end else begin
+      clock_toggle <= ~clock_toggle;
+    end
+  end
 
   // OVERFLOW
   always_ff @(posedge assembly_clk or negedge rst_n) begin

@@ -396,10 +396,14 @@ module acq_sequencer #(
           end
         end
 
+        // With capture disabled no bank can fill, so a LOAD finding none
+        // full ends here rather than hold every later command.
         LOAD_WAIT: begin
           if (bank_full) begin
             load_start <= 1'b1;
             state <= LOAD_RUN;
+          end else if (!capture_enable) begin
+            state <= IDLE;
           end
         end
 

@@ -56,6 +56,7 @@ module acq_top (
   logic [15:0] fifo_wr_data;
   logic        fifo_wr_full;
   logic        overflow_toggle;
+  logic        rx_clock_toggle;
   logic        fifo_rd_valid;
   logic [15:0] fifo_rd_data;
   logic        fifo_rd_en;
@@ -71,7 +72,8 @@ module acq_top (
     .wr_en           (fifo_wr_en),
     .wr_data         (fifo_wr_data),
     .wr_full         (fifo_wr_full),
-    .overflow_toggle (overflow_toggle)
+    .overflow_toggle (overflow_toggle),
+    .clock_toggle    (rx_clock_toggle)
   );
 
   acq_rx_fifo u_rx_fifo (
@@ -117,6 +119,7 @@ module acq_top (
     .rd_data           (fifo_rd_data),
     .rd_en             (fifo_rd_en),
     .overflow_toggle   (overflow_toggle),
+    .rx_clock_toggle   (rx_clock_toggle),
     .rx_flush          (rx_flush),
     .load_start        (load_start),
     .load_read         (load_read),

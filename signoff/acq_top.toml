@@ -74,6 +74,13 @@ reason = "receiver overflow toggle into a three-stage synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_rx_capture.clock_toggle"]
+stages = 2
+modes = ["func"]
+reason = "receiver clock toggle, watched on the core side for a stopped rx_fclk, into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_sequencer.capture_enable"]
 stages = 2
 modes = ["func"]
@@ -89,4 +96,4 @@ reason = "a FIFO entry is read only after the write pointer that covers it has p
 scheme = "reset"
 from = ["u_capture_banks.rx_flush", "rx_rst_n", "core_rst_n"]
 modes = ["func"]
-reason = "the flush and the reset pins clear the receiver's synchronizers asynchronously, which release on rx_fclk edges"
+reason = "the reset pins and the flush clear the receiver's synchronizers asynchronously, which release on rx_fclk edges. The flush is pulsed only after the core has seen rx_fclk stopped for eight cycles, so its clear never meets a running receiver"

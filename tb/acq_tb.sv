@@ -1217,6 +1217,313 @@ module acq_tb;
     await_words(expect_word.size());
   endtask
 
+  // CASE HELPERS
+  function automatic logic [31:0] status_first_word(bit capture, bit loaded, logic [1:0] bank_b, logic [1:0] bank_a);
+    return {REC_STATUS, 15'h0, ENERGY_SHIFT_RESET, 2'b00, capture, loaded, bank_b, bank_a};
+  endfunction
+
+  task automatic send_case_codes();
+    logic [31:0] words[$];
+    int i = 0;
+    while (i < case_commands.size()) begin
+      int length = packet_words(case_commands[i]);
+      if (case_commands[i][31:28] == OP_CODE_WRITE)
+        for (int k = i; k < i + length && k < case_commands.size(); k++) words.push_back(case_commands[k]);
+      i += length;
+    end
+    if (words.size() == 0) fail($sformatf("%s writes no code", case_name));
+    else send_words(words);
+  endtask
+
+  // A case's single detecting sweep cut down to the peak phase and a few
+  // phases either side, with threshold 0. The peak stays where the case found
+  // it, since the phases kept lie inside the case's commanded range.
+  function automatic void narrow_search(int below, int above, inout logic [31:0] search[$],
+                                        inout logic [31:0] records[$], inout logic [31:0] record_masks[$]);
+    logic [3:0] user;
+    logic [10:0] peak;
+    logic [10:0] first;
+    logic [10:0] range_first;
+    int range_count;
+    int count = below + above + 1;
+
+    if (search.size() != 4 || search[0][31:28] != OP_LOAD || search[1][31:28] != OP_SWEEP || records.size() != 10 ||
+        records[0][31:28] != REC_SWEEP_START || records[1][31:28] != REC_DETECTION ||
+        records[8][31:28] != REC_SWEEP_END || records[9][31:28] != REC_CANCEL_END) begin
+      fail($sformatf("%s has no single detecting sweep to narrow", case_name));
+      return;
+    end
+    user = search[1][27:24];
+    range_first = search[1][23:13];
+    range_count = int'(search[1][10:0]) + 1;
+    peak = records[1][10:0];
+    first = peak - 11'(below);
+    if (int'(11'(first - range_first)) + count > range_count)
+      fail($sformatf("%s: phases %0d to %0d leave the case's range", case_name, first, first + 11'(count - 1)));
+
+    search[1] = {OP_SWEEP, user, first, 2'b00, 11'(count - 1)};
+    search[3] = {16'(random_below(1 << 16)), 16'h0};
+    records[0] = {REC_SWEEP_START, user, first, 2'b00, 11'(count - 1)};
+    record_masks[0] = 32'hFFFF_FFFF;
+
+    // passes depend on LANES
+    record_masks[8] = 32'hFF00_0FFF;
+  endfunction
+
+  // Wait with a bound of its own, for an engine that may hang
+  task automatic await_within(int target, int limit, output bit arrived);
+    longint start = cycle;
+    while (received < target && cycle - start < limit) @(posedge core_clk);
+    arrived = received >= target;
+    if (!arrived)
+      fail($sformatf("%s: %s missing %0d cycles after the commands were queued, %0d of them still waiting",
+                     case_name, place(received), limit, command_queue.size()));
+  endtask
+
+  // FRAME GAPS WITH RX_FCLK RUNNING
+  localparam int GAP_GROUP = 30;
+  localparam int GAP_SHORTEST = 5;
+  localparam int GAP_LONGEST = 11;
+  localparam real GAP_STOP_NS = 420.0;
+
+  // Two groups of samples parted by idle cycles, in one burst
+  task automatic frame_gaps();
+    int gaps[$];
+    logic [31:0] previous = 32'h0;
+
+    case_name = "frame gaps";
+    case_samples.delete();
+    for (int gap = GAP_SHORTEST; gap <= GAP_LONGEST; gap++) gaps.insert(random_below(gaps.size() + 1), gap);
+    send_words('{capture_command(1'b1)});
+    wait_cycles(32);
+
+    foreach (gaps[round]) begin
+      int first = add_random_samples(2 * GAP_GROUP);
+      int status_index;
+      int partial;
+      logic [31:0] count;
+
+      // The shortest gap leaves about 17 core_clk cycles between samples at the
+      // core side, so the burst end may or may not fall inside it.
+      int fewest_partial = gaps[round] > GAP_SHORTEST ? 2 : 1;
+
+      burst_busy = 1'b1;
+      rx_start();
+      rx_idle(LEAD_IN_CYCLES);
+      for (int n = 0; n < GAP_GROUP; n++) rx_sample(case_samples[first + n][15:0]);
+      rx_idle(gaps[round]);
+      for (int n = GAP_GROUP; n < 2 * GAP_GROUP; n++) rx_sample(case_samples[first + n][15:0]);
+      rx_idle(DRAIN_TAIL_CYCLES);
+      rx_stop();
+      burst_busy = 1'b0;
+      #(GAP_STOP_NS);
+
+      status_index = expect_word.size();
+      expect_record(case_name, '{status_first_word(1'b1, 1'b0, BANK_FREE, BANK_FREE), 32'h0, {REC_DROP_COUNT, 28'h0}, 32'h0},
+                    '{32'hFFFF_FFFF, 32'h0, 32'hFFFF_0000, 32'hFFFF_FFFF});
+      send_words('{status_command(), drops_command()});
+      await_words(expect_word.size());
+      count = received_words[status_index + 1];
+      partial = int'(received_words[status_index + 2][15:0]);
+      $display("%s: %0d-cycle gap, %0d samples counted, %0d partial windows", case_name, gaps[round], count - previous,
+               partial);
+      if (count - previous != 32'(2 * GAP_GROUP))
+        fail($sformatf("%s: %0d-cycle gap, sample count rose by %0d, expected %0d", case_name, gaps[round],
+                       count - previous, 2 * GAP_GROUP));
+      if (partial < fewest_partial || partial > 2)
+        fail($sformatf("%s: %0d-cycle gap, %0d partial windows discarded, expected %0d to 2", case_name, gaps[round],
+                       partial, fewest_partial));
+      previous = count;
+    end
+  endtask
+
+  // RX_RST_N INSIDE A RUNNING BURST
+  localparam real RELEASE_SPREAD_NS = 6.0;
+
+  task automatic receiver_reset_in_burst();
+    logic [31:0] expected[$];
+    logic [31:0] masks[$];
+    logic [31:0] search[$];
+    logic [31:0] records[$];
+    logic [31:0] record_masks[$];
+    int prior = random_between(40, 240);
+    int falls = 2 * random_between(2, 3);
+    int skipped = falls / 2 + 1;
+    int prefix_first;
+    int sent_base;
+    int status_index;
+    logic [31:0] count;
+    real release_ns;
+    real length_ns;
+
+    load_case("reset_base", expected, masks);
+    send_case_codes();
+    case_name = "receiver reset in a burst";
+    prefix_first = add_random_samples(prior + skipped);
+    send_words('{capture_command(1'b1)});
+    wait_cycles(32);
+
+    // The release lies within a few ns of falling edge number `falls` after
+    // sample `prior` ends, so at least 4 ns from a rising edge. The third
+    // rising edge after it then frames sample `prior + skipped`, which is the
+    // first of the window.
+    release_ns = 2.0 * RX_HALF_NS * falls + (2.0 * random_fraction() - 1.0) * RELEASE_SPREAD_NS;
+    length_ns = (RESET_CYCLES + 2.0 * random_fraction()) * period_ns;
+    sent_base = rx_samples_sent;
+    fork
+      begin
+        burst_busy = 1'b1;
+        rx_start();
+        rx_idle(LEAD_IN_CYCLES);
+        for (int n = 0; n < prior + skipped; n++) rx_sample(case_samples[prefix_first + n][15:0]);
+        for (int n = 0; n < 2048; n++) rx_sample(case_samples[n][15:0]);
+        rx_idle(DRAIN_TAIL_CYCLES);
+        rx_stop();
+        burst_busy = 1'b0;
+      end
+      begin
+        wait (rx_samples_sent >= sent_base + prior);
+        #(release_ns - length_ns);
+        rx_rst_n = 1'b0;
+        #(length_ns);
+        rx_rst_n = 1'b1;
+      end
+    join
+    $display("%s: rx_rst_n low for %0.3f ns, released %0.3f ns after sample %0d ended, window after %0d samples",
+             case_name, length_ns, release_ns, prior, prior + skipped);
+    wait_cycles(64);
+
+    status_index = expect_word.size();
+    expect_record(case_name, '{status_first_word(1'b1, 1'b0, BANK_FREE, BANK_FULL), 32'h0, {REC_DROP_COUNT, 28'h1}, 32'h0},
+                  '{32'hFFFF_FFFF, 32'h0, 32'hFFFF_FFFF, 32'hFFFF_FFFF});
+    send_words('{status_command(), drops_command()});
+    await_words(expect_word.size());
+    count = received_words[status_index + 1];
+    if (received_words[status_index][1:0] != BANK_FULL) begin
+      fail($sformatf("%s: no full window to search, sample count %0d", case_name, count));
+      return;
+    end
+
+    // The last sample before the reset, and those framed while it is asserted,
+    // may be lost to it or taken just before the core side is cleared.
+    if (int'(count) < 2048 + prior - 1 || int'(count) > 2048 + prior + 2)
+      fail($sformatf("%s: sample count %0d, expected %0d to %0d", case_name, count, 2048 + prior - 1,
+                     2048 + prior + 2));
+
+    case_search(count - 32'd2048, expected, masks, search, records, record_masks);
+    narrow_search(0, 0, search, records, record_masks);
+    expect_record(case_name, records, record_masks);
+    expect_exact(case_name, '{{REC_DROP_COUNT, 28'h0}, 32'h0});
+    send_words({search, drops_command()});
+    await_words(expect_word.size());
+  endtask
+
+  // SAMPLE HELD BY A CUT DRAIN TAIL
+  localparam real HELD_STOP_NS = 600.0;
+
+  // A burst of `held` samples stopped on the falling edge of the last nibble,
+  // so no rising edge writes its last sample, then a whole window
+  task automatic held_sample(int held);
+    logic [31:0] expected[$];
+    logic [31:0] masks[$];
+    logic [31:0] search[$];
+    logic [31:0] records[$];
+    logic [31:0] record_masks[$];
+    int first;
+    int status_index;
+    real stop_ns;
+
+    load_case("reset_base", expected, masks);
+    case_name = $sformatf("held sample, burst of %0d", held);
+    first = add_random_samples(held);
+    send_words('{capture_command(1'b1)});
+    wait_cycles(32);
+
+    burst_busy = 1'b1;
+    rx_start();
+    rx_idle(LEAD_IN_CYCLES);
+    for (int n = 0; n < held; n++) rx_sample(case_samples[first + n][15:0]);
+    rx_stop();
+    burst_busy = 1'b0;
+
+    // rx_start adds up to one rx_fclk cycle of phase
+    stop_ns = RX_GAP_NS + random_fraction() * (HELD_STOP_NS - RX_GAP_NS - 2.0 * RX_HALF_NS);
+    #(stop_ns - RX_VALID_NS);
+    send_burst(0, 2048, DRAIN_TAIL_CYCLES, LEAD_IN_CYCLES);
+    wait_cycles(64);
+
+    status_index = expect_word.size();
+    expect_exact(case_name, '{status_first_word(1'b1, 1'b0, BANK_FREE, BANK_FULL), 32'(2048 + held - 1)});
+    send_words('{status_command()});
+    await_words(expect_word.size());
+    if (received_words[status_index][1:0] != BANK_FULL) begin
+      fail($sformatf("%s: no full window to search", case_name));
+      return;
+    end
+
+    case_search(32'(held - 1), expected, masks, search, records, record_masks);
+    narrow_search(random_between(1, 3), random_between(1, 3), search, records, record_masks);
+    expect_record(case_name, records, record_masks);
+    expect_exact(case_name, '{{REC_DROP_COUNT, 28'(held - 1)}, 32'h0});
+    send_words({search, drops_command()});
+    await_words(expect_word.size());
+  endtask
+
+  // LOAD WITH CAPTURE DISABLED
+  localparam int LOAD_IDLE_CYCLES = 400;
+
+  // Packets offered back to back; a LOAD that waits for a window would hold up the rest.
+  task automatic queue_back_to_back(logic [31:0] words[$], int target, output bit arrived);
+    back_to_back = 1'b1;
+    command_gap = 0;
+    foreach (words[i]) command_queue.push_back(words[i]);
+    await_within(target, LOAD_IDLE_CYCLES, arrived);
+    back_to_back = 1'b0;
+  endtask
+
+  task automatic load_without_capture();
+    logic [31:0] expected[$];
+    logic [31:0] masks[$];
+    logic [31:0] search[$];
+    logic [31:0] records[$];
+    logic [31:0] record_masks[$];
+    logic [31:0] load = {OP_LOAD, 28'(random_below(1 << 28))};
+    bit arrived;
+
+    // no bank full
+    case_name = "load with capture off";
+    expect_exact(case_name, '{status_first_word(1'b1, 1'b0, BANK_FREE, BANK_FREE), 32'h0});
+    queue_back_to_back('{capture_command(1'b0), load, capture_command(1'b1), status_command()}, expect_word.size(),
+                       arrived);
+    if (arrived) sweep_without_window();
+
+    // a full bank is still loaded
+    reset_core(RESET_CYCLES, 1'b0);
+    load_case("reset_base", expected, masks);
+    send_case_codes();
+    case_name = "load with capture off, bank full";
+    send_words('{capture_command(1'b1)});
+    wait_cycles(32);
+    send_burst(0, 2048, DRAIN_TAIL_CYCLES, LEAD_IN_CYCLES);
+    wait_cycles(64);
+    expect_exact(case_name, '{status_first_word(1'b0, 1'b0, BANK_FREE, BANK_FULL), 32'd2048,
+                              status_first_word(1'b0, 1'b1, BANK_FREE, BANK_FREE), 32'd2048});
+    send_words('{capture_command(1'b0), status_command(), load, status_command()});
+    await_words(expect_word.size());
+
+    // the residual bank keeps its window
+    case_name = "load with capture off, window kept";
+    expect_exact(case_name, '{status_first_word(1'b0, 1'b1, BANK_FREE, BANK_FREE), 32'd2048});
+    queue_back_to_back('{load, status_command()}, expect_word.size(), arrived);
+    if (!arrived) return;
+    case_search(32'd0, expected, masks, search, records, record_masks);
+    void'(search.pop_front());
+    expect_record(case_name, records, record_masks);
+    expect_exact(case_name, '{{REC_DROP_COUNT, 28'h0}, 32'h0});
+    send_words({search, drops_command()});
+    await_words(expect_word.size());
+  endtask
+
   // TESTS
   task automatic run_cases(string names[$]);
     power_on();
@@ -1293,6 +1600,18 @@ module acq_tb;
     end
   endtask
 
+  // The codes outlast the core reset between the two parts.
+  task automatic test_held_sample();
+    logic [31:0] expected[$];
+    logic [31:0] masks[$];
+    power_on();
+    load_case("reset_base", expected, masks);
+    send_case_codes();
+    held_sample(1);
+    reset_core(RESET_CYCLES, 1'b0);
+    held_sample(2);
+  endtask
+
   // Two rounds, each with its own rx_fclk phase and samples
   task automatic test_receiver_phases();
     power_on();
@@ -1320,6 +1639,19 @@ module acq_tb;
       "collisions": test_collisions();
       "resets": test_resets();
       "rxphase": test_receiver_phases();
+      "frame_gaps": begin
+        power_on();
+        frame_gaps();
+      end
+      "reset_in_burst": begin
+        power_on();
+        receiver_reset_in_burst();
+      end
+      "held_sample": test_held_sample();
+      "load_idle": begin
+        power_on();
+        load_without_capture();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

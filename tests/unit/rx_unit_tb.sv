@@ -51,6 +51,7 @@ module rx_unit_tb;
   logic stall_reads = 1'b0;
   logic capture_en;
   logic rx_flush;
+  logic clock_toggle;
   logic overflow_seen;
   logic overflow_last;
   int   overflow_count = 0;
@@ -102,7 +103,8 @@ module rx_unit_tb;
     .wr_en           (wr_en),
     .wr_data         (wr_data),
     .wr_full         (wr_full),
-    .overflow_toggle (overflow_toggle)
+    .overflow_toggle (overflow_toggle),
+    .clock_toggle    (clock_toggle)
   );
 
   acq_rx_fifo u_fifo (
