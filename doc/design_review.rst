@@ -82,7 +82,8 @@ Findings
        bursts in one window.
      - medium
      - After 16 core cycles without a sample the partial window is
-       discarded and counted, and the receiver's held sample is dropped.
+       discarded and counted. The flush that follows a stop of ``rx_fclk``
+       drops the receiver's held sample.
      - ``test=bursts``
    * - 9
      - The partitions' reset register is a scan flop, so shift data resets

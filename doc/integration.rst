@@ -280,7 +280,9 @@ never holds the core side in reset.
      - every core register, the four partitions, the result FIFO,
        ``ENERGY_SHIFT``, the bank states (all free, no window loaded),
        capture enable, the counters, and the whole receiver with the FIFO
-     - memory contents (codes, stored energies, window samples)
+     - memory contents (codes, stored energies, window samples). Code words
+       accepted up to the first rising ``core_clk`` edge after
+       ``core_rst_n`` falls are written, and later ones may not be.
    * - ``rx_rst_n``
      - 4 ``core_clk`` cycles (33.3 ns)
      - the receiver and the FIFO on both sides, and the partial window of
@@ -292,9 +294,12 @@ The core reset takes effect on the second rising ``core_clk`` edge after
 ``core_rst_n`` falls. From then until ``core_rst_n`` rises, ``cmd_ready``
 and ``res_valid`` are low, so neither port accepts a transfer while the
 logic behind it is in reset. A transfer on one of the first two edges
-completes at the port and is then lost to the reset. ``cmd_ready`` rises no
-later than 8 ``core_clk`` cycles after ``core_rst_n`` rises, and a command
-word offered in that first cycle is accepted.
+completes at the port and is then lost to the reset, except that a code word
+accepted on the first of them is still written. The first command word
+accepted after the reset starts a packet, and the rest of a record cut by the
+reset is not sent. ``cmd_ready`` rises no later than 8 ``core_clk`` cycles
+after ``core_rst_n`` rises, and a command word offered in that first cycle is
+accepted.
 
 The receiver is cleared asynchronously by either reset and released after
 two rising ``rx_fclk`` edges, so it takes no sample framed on the first two

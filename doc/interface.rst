@@ -35,7 +35,8 @@ Top-level ports
      - in
      - 1
      - --
-     - forwarded sample clock, 50 MHz, both edges used; may stop between bursts
+     - forwarded sample clock, 50 MHz, both edges used; may stop, low or high,
+       between bursts
    * - ``rx_rst_n``
      - in
      - 1
@@ -162,14 +163,24 @@ stop ``rx_fclk`` between bursts under three rules:
 A burst of exactly 2,048 samples followed by the drain tail forms one whole
 window.
 
-When no sample has reached the core side for 16 ``core_clk`` cycles the burst
-has ended. A partially filled window is then discarded and counted, and the
-core pulses a flush into the receiver. The flush clears the receiver's
-pending sample asynchronously and is released after two ``rx_fclk`` rising
-edges, so a sample that was held in the receiver because the drain tail was
-cut short is dropped when the clock next runs, and never joins the next
-window. The flush does not touch frame alignment, so a sample framed in the
-lead-in's wake is taken as usual.
+The core side takes a sample from the FIFO 3 or 4 ``core_clk`` cycles after
+the ``rx_fclk`` edge that writes it. When no sample has reached the core side
+for 16 ``core_clk`` cycles the burst has ended, and a partially filled window
+is discarded and counted. With both clocks at their nominal rates, a frame
+gap (``rx_fclk`` cycles with ``rx_frame`` low between two samples) of up to
+4 cycles never ends a burst, and one of 6 or more always does. A burst end
+loses no sample: every sample framed properly while ``rx_fclk`` runs is
+written, taken and counted.
+
+The core watches ``rx_fclk`` through a toggle and a two-stage synchronizer.
+Once it has seen no rising edge for 8 ``core_clk`` cycles, it takes the clock
+as stopped and pulses a flush into the receiver, so no flush comes while
+``rx_fclk`` runs. The flush clears the receiver's pending sample
+asynchronously and is released after two ``rx_fclk`` rising edges, so a
+sample that was held in the receiver because the drain tail was cut short is
+dropped when the clock next runs, and never joins the next window. This
+holds for a burst of one sample too. The flush does not touch frame
+alignment, so a sample framed in the lead-in's wake is taken as usual.
 
 Command port
 ------------
@@ -177,9 +188,10 @@ Command port
 A command is a packet of one or more 32-bit words. The first word carries the
 opcode in bits 31:28. Commands are executed strictly in the order received.
 Each waits until the previous one, including a sweep's cancellation pass,
-has finished. The decoder holds one packet, so ``cmd_ready`` falls once a
-complete packet is waiting behind a running command. An unknown opcode is
-dropped as a one-word packet.
+has finished. Once the previous one has finished, a command starts in the
+cycle after the one in which its last word is accepted. The decoder holds
+one packet, so ``cmd_ready`` falls once a complete packet is waiting behind
+a running command. An unknown opcode is dropped as a one-word packet.
 
 .. list-table::
    :header-rows: 1
@@ -228,11 +240,18 @@ per cycle once the command is executing. User u occupies addresses
 32u + c / 32. A bit of 0 is chip +1 and a bit of 1 is chip -1.
 
 ``CAPTURE`` starts or stops the receiver. While capture is disabled the
-receiver writes nothing into the FIFO.
+receiver writes nothing into the FIFO. The receiver sees the enable through a
+two-stage ``rx_fclk`` synchronizer, and the new setting applies to the FIFO
+writes from the third rising ``rx_fclk`` edge after the cycle in which
+``CAPTURE`` starts. An edge that comes within the synchronizer's setup time
+of the end of that cycle may not count.
 
 ``LOAD`` copies the oldest full capture bank into the residual bank (a load
-pass of 512 cycles) and frees that capture bank when the pass ends. With no
-full bank it waits until one fills.
+pass of 512 cycles) and frees that capture bank when the pass ends. With a
+full bank at its start, the pass ends 518 cycles after the ``LOAD`` starts
+and the bank is free from the next cycle. With no full bank it waits until
+one fills. If capture is disabled and no bank is full, it ends at once and
+loads nothing, and the residual bank keeps its window.
 
 ``SWEEP`` runs one sweep on the window in the residual bank (see Search and
 cancellation). With no window loaded since reset it emits ``SWEEP_START``
@@ -266,6 +285,7 @@ Result records
 
 Results leave as records of 32-bit words. Bits 31:28 of the first word give
 the type. The words of one record leave back to back in the order listed.
+Bits that the tables do not name are 0.
 
 .. list-table::
    :header-rows: 1
@@ -345,10 +365,10 @@ It travels with the bank into the residual bank and is reported in every
 detection, so that a phase stays tied to the sample stream when samples have
 been dropped.
 
-The core side fills the free capture bank (A first after reset, then
-whichever is free) with 2,048 samples. A full bank waits for ``LOAD``. When
-a sample arrives and no bank is free it is dropped and counted. A bank that
-is being loaded is not free until its load pass ends, so capture never
+The core side fills the free capture bank (A whenever both are free,
+otherwise the free one) with 2,048 samples. A full bank waits for ``LOAD``.
+When a sample arrives and no bank is free it is dropped and counted. A bank
+that is being loaded is not free until its load pass ends, so capture never
 writes into it.
 
 Window memory layout: word w (0 to 1,023) holds sample 2w in bits 15:0 and
@@ -428,7 +448,9 @@ Each reset port is asserted asynchronously at the pins.
      - every core register, the four partitions, the result FIFO,
        ``ENERGY_SHIFT``, the bank states (all free, no window loaded),
        capture enable, the counters, and the whole receiver with the FIFO
-     - memory contents (codes, stored energies, window samples)
+     - memory contents (codes, stored energies, window samples). Code words
+       accepted up to the first rising ``core_clk`` edge after
+       ``core_rst_n`` falls are written, and later ones may not be.
      - 4 ``core_clk`` cycles
    * - ``rx_rst_n``
      - the receiver and the FIFO on both sides, and the partial window of
@@ -452,9 +474,12 @@ The core reset takes effect on the second rising ``core_clk`` edge after
 ``core_rst_n`` falls. From then until ``core_rst_n`` rises again,
 ``cmd_ready`` and ``res_valid`` are low, so no port takes a transfer while
 the logic behind it is in reset. A transfer on one of the first two edges
-completes at the port and is then lost to the reset. ``cmd_ready`` rises no
-later than 8 ``core_clk`` cycles after ``core_rst_n`` rises, and a command
-word offered on that first cycle is accepted.
+completes at the port and is then lost to the reset, except that a code word
+accepted on the first of them is still written. The first command word
+accepted after the reset starts a packet, and the rest of a record cut by the
+reset is not sent. ``cmd_ready`` rises no later than 8 ``core_clk`` cycles
+after ``core_rst_n`` rises, and a command word offered on that first cycle is
+accepted.
 
 Where requests meet
 -------------------
@@ -481,7 +506,8 @@ Where requests meet
    * - ``STATUS`` with results backed up
      - the status record is queued behind every earlier record
    * - ``LOAD`` with no full bank
-     - waits until a bank fills; later commands wait behind it
+     - waits until a bank fills; later commands wait behind it. With capture
+       disabled it ends at once and loads nothing
    * - result FIFO full at a decision
      - the sequencer waits for room for the whole record before it starts
        the cancellation; the decision path bound applies only without this
@@ -497,7 +523,9 @@ Correlator partition ports
 
 Every input of ``acq_corr`` comes from a top register and every output
 leaves from a register, all on ``core_clk``. The reset is asynchronous at
-the pins and is released synchronously by the top.
+the pins and is released synchronously by the top. A code write with
+``code_wr_en`` at least two cycles before the cycle in which ``core_rst_n``
+falls is written, and a later one may not be.
 
 .. list-table::
    :header-rows: 1
@@ -525,7 +553,9 @@ the pins and is released synchronously by the top.
    * - ``code_wr_en``, ``code_wr_addr``, ``code_wr_data``
      - in
      - 1, 9, 32
-     - code memory write, only while no pass or cancellation runs
+     - code memory write, only while no pass or cancellation runs. A pass
+       runs from its ``pass_start`` to its ``pass_done``, and a write may
+       come in the cycle of ``pass_done``.
    * - ``code_req``, ``code_req_word``
      - in
      - 1, 5
@@ -533,7 +563,8 @@ the pins and is released synchronously by the top.
    * - ``code_data``, ``code_data_valid``
      - out
      - 32, 1
-     - the requested word, exactly 4 cycles after ``code_req``
+     - the requested word as it stood in the cycle of ``code_req``, exactly
+       4 cycles after it
    * - ``pass_start``
      - in
      - 1
@@ -601,9 +632,12 @@ Partition timing, with ``pass_start`` in cycle t:
 * samples 0 to 2,047 arrive in cycles t + 16 to t + 2,063, one per cycle,
   with ``smp_valid`` high;
 * the next ``pass_start`` may come in cycle t + 2,064 at the earliest;
-* ``pass_done`` marks the last energy write of the pass;
-* after the last pass, ``peak_valid`` follows ``pass_done`` by at most four
-  cycles, and the ``peak_*`` outputs hold until the next report;
+* ``pass_done`` comes in cycle t + 2,077 + L for a pass of L active lanes;
+* ``peak_valid`` comes two cycles after the ``pass_done`` of a sweep's last
+  pass, and the ``peak_*`` outputs hold until the next report. Where a code
+  fetch of a pass that has already started meets one of the report's two
+  code reads, the report waits one cycle for each such fetch, so it comes at
+  most four cycles after ``pass_done``;
 * for the peak phase p, c0 = ((2048 - p) mod 2048) / 2 is the chip of
   sample 0, ``peak_code0`` is word 32u + c0 / 32 and ``peak_code1`` is word
   32u + (c0 / 32 + 1) mod 32;

@@ -259,9 +259,10 @@ the command and result ports are timed against it from the mean clock
 arrival at the port registers. ``rx_fclk`` is asynchronous to ``core_clk``.
 The crossings are the FIFO pointers (three-stage synchronizers, data
 qualified by them), capture enable from core to receiver (two stages), the
-receiver overflow toggle (three stages), the flush from core to receiver
-(asserted asynchronously, released by a two-stage synchronizer) and the
-resets. Each crossing has a ``set_max_delay`` bound in the constraints.
+receiver overflow toggle (three stages), the receiver's clock toggle, by
+which the core sees ``rx_fclk`` stop (two stages), the flush from core to
+receiver (asserted asynchronously once ``rx_fclk`` has stopped, released by
+a two-stage synchronizer) and the resets. Each crossing has a ``set_max_delay`` bound in the constraints.
 
 Mode ``func`` has ``scan_mode = 0`` and ``scan_en = 0``. Mode ``shift`` has
 ``scan_mode = 1``, ``scan_en = 1`` and ``scan_clk`` at 25 MHz on both trees
