@@ -76,13 +76,7 @@
       "+test=resets +seed=2",
       "+test=rxphase",
       "+test=bank_order",
-      "+test=lanes",
-      "+test=frame_gaps",
-      "+test=frame_gaps +seed=2",
-      "+test=reset_in_burst",
-      "+test=reset_in_burst +seed=2",
-      "+test=held_sample",
-      "+test=load_idle"
+      "+test=lanes"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1545,6 +1545,10 @@ module acq_tb;
     framing_errors();
     reset_core(RESET_CYCLES, 1'b1);
     capture_switched_in_bursts();
+    reset_core(RESET_CYCLES, 1'b1);
+    frame_gaps();
+    reset_core(RESET_CYCLES, 1'b1);
+    held_samples();
   endtask
 
   task automatic test_collisions();
@@ -1560,6 +1564,8 @@ module acq_tb;
     end
     reset_core(RESET_CYCLES, 1'b1);
     capture_during_load();
+    reset_core(RESET_CYCLES, 1'b1);
+    load_without_capture();
   endtask
 
   task automatic test_resets();
@@ -1598,13 +1604,15 @@ module acq_tb;
       sweep_without_window();
       run_case(SWEEP_RESET_POINTS[i][2] ? "reset_recode" : "reset_nocodes", PLAIN);
     end
+
+    reset_core(RESET_CYCLES, 1'b1);
+    receiver_reset_in_burst();
   endtask
 
   // The codes outlast the core reset between the two parts.
-  task automatic test_held_sample();
+  task automatic held_samples();
     logic [31:0] expected[$];
     logic [31:0] masks[$];
-    power_on();
     load_case("reset_base", expected, masks);
     send_case_codes();
     held_sample(1);
@@ -1647,7 +1655,10 @@ module acq_tb;
         power_on();
         receiver_reset_in_burst();
       end
-      "held_sample": test_held_sample();
+      "held_sample": begin
+        power_on();
+        held_samples();
+      end
       "load_idle": begin
         power_on();
         load_without_capture();
