@@ -359,11 +359,12 @@ as (macro area + growth x synthesized cell area) / 0.52, with a growth of
 
 The flow counts the cell area with every flop at the area of its scan
 twin, since the scan swap comes after synthesis and adds about 15%. At
-``LANES = 9`` that is 290,063 um2, so the core is
-(229,822 + 1.12 x 290,063) / 0.52 = 1,066,700 um2. With the long side
+``LANES = 9`` that is 295,188 um2, so the core is
+(229,822 + 1.12 x 295,188) / 0.52 = 1,077,770 um2. With the long side
 horizontal and the SRAMs (1,201 um of macro width) along the north edge,
-the flow makes it 1,680.00 by 635.04 um, and 1,687.68 by 642.60 um with
-the margin to the die edge.
+the flow makes it 1,687.20 by 638.82 um, and 1,694.88 by 646.38 um with
+the margin to the die edge. The RTL frozen before the partition's repair
+gave 290,063 um2 and a core of 1,680.00 by 635.04 um.
 
 Die and band
 ~~~~~~~~~~~~
@@ -373,10 +374,15 @@ b, the die is 2w + 30 wide and 2h + b tall. A 2:1 outline then needs
 w = 2h + b - 15. The band holds one row of 191 um tall SRAMs along one
 edge, the broadcast registers and the top's own cells, so we take
 b = 430 um, which gives w = 2h + 415. The partition area then fixes both
-sides. With the partition above, the flow's die is 3,425.28 by 1,712.34 um
+sides. With the partition above, the flow's die is 3,439.68 by 1,719.90 um
 with a channel of 29.76 um (a whole number of sites) and a band of
 404.46 um, which is what the 2:1 outline leaves once the margins to the
-die edge are counted.
+die edge are counted. That is 5,915,906 um2, over the outline of at most
+5,866,000 um2 (3,425.28 by 1,712.34 um) that was frozen with the RTL
+before the partition's repair, and the miss is listed as pending. A band
+setting of 410 um would make the partition one row taller and narrower
+(1,677.12 by 642.60 um core) and the die 3,419.52 by 1,708.56 um, with a
+band of 385.56 um.
 
 The band runs the whole width and follows the data flow from west to east.
 A macro-free corridor about 450 um wide at the die centre holds the four

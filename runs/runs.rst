@@ -565,6 +565,26 @@ propagated clocks. Area is the core area of the level.
      - 0
      - 0 (sign-off)
      - 5,753,495
+   * - `closure`_ run 19
+     - 94c5148
+     - ``acq_corr``
+     - the repaired RTL (chip stream word register, code reads that wait for a fetch): make signoff SIGNOFF_FLAGS=--record from a clean checkout of 6ab9584, the sign-off run again at 94c5148 (runs/signoff_acq_corr_run19.txt): OPEN, mutants (21 of 30, control 13 of 20)
+     - +0.913
+     - 0
+     - +0.055 (sign-off's hold)
+     - --
+     - 0 (sign-off)
+     - 1,077,817
+   * - `closure`_ run 19
+     - 94c5148
+     - ``acq_top``
+     - the same run: receiver flush only after rx_fclk stops, receiver reset ends the burst, LOAD with capture disabled ends; sign-off (runs/signoff_acq_top_run19.txt): FAIL on goals (die area 5,915,906 um2, at most 5,866,000), OPEN on mutants and levels; every own report and the scan shift pass (runs/own_reports_run19.txt)
+     - +0.167
+     - 0
+     - +0.141 / +0.041
+     - 0
+     - 0 (sign-off)
+     - 5,803,678
 
 .. _lanes: lanes.rst
 .. _route: route.rst
