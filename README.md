@@ -97,7 +97,9 @@ of 220, up to 453), against 72 in run 8's (runs/closure.rst, run 11), and
 gates at 6 places in runs 16 and 17 (2 inside a partition at 225, 4 at
 the top at 201 to 204; that help lets a ratio up to 220 stand), after the
 partition's diodes beside its input gates. Run 18's GDS reads the same:
-6 places, 2 inside u_corr2 at 225 and 4 at the top at 200 to 201. It is not a
+6 places, 2 inside u_corr2 at 225 and 4 at the top at 200 to 201. Run
+19's GDS (own run, 17:50 to 18:08) flags 8 gates at 4 places: one inside
+u_corr2 at 239, and three at the top at 201, 219 and 249. It is not a
 project check and is listed here as a known weakness.
 
 ## Targets
