@@ -380,9 +380,9 @@ with a channel of 29.76 um (a whole number of sites) and a band of
 die edge are counted. That is 5,915,906 um2, over the outline of at most
 5,866,000 um2 (3,425.28 by 1,712.34 um) that was frozen with the RTL
 before the partition's repair, and the miss is listed as pending. A band
-setting of 410 um would make the partition one row taller and narrower
-(1,677.12 by 642.60 um core) and the die 3,419.52 by 1,708.56 um, with a
-band of 385.56 um.
+setting of 410 um makes the partition one row taller and narrower
+(1,677.12 by 642.60 um core) and the die 3,419.52 by 1,708.56 um, but its
+band of 385.56 um did not hold the top's cells in detailed placement.
 
 The band runs the whole width and follows the data flow from west to east.
 A macro-free corridor about 450 um wide at the die centre holds the four

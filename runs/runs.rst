@@ -586,6 +586,17 @@ propagated clocks. Area is the core area of the level.
      - 0 (sign-off)
      - 5,803,678
 
+   * - `closure`_ run 20 (trial)
+     - 94c5148 with the partition's band setting at 410 um (not landed)
+     - ``acq_top``
+     - the partition one row taller so that the top's die is 5,842,455 um2; the partition routed (flow: setup +0.875 ns, hold +0.050 ns); the top stopped in detailed placement, 65 cells not placed in its 385.56 um band (DPL-0036)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 5,842,455 (die)
+
 .. _lanes: lanes.rst
 .. _route: route.rst
 .. _placement: placement.rst

@@ -163,8 +163,9 @@ Open, each with a row in signoff/pending or a line in runs/closure.rst:
   cells to each partition, the flow sizes the partition at 52% from them
   and the top's die from the partitions. A partition one row taller and
   narrower (band setting 410 um) gives 5,842,455 um2 by the floorplan's
-  formula, with the top's band 385.56 um instead of 404.46 um; it has not
-  been laid out in a whole run;
+  formula, with the top's band 385.56 um instead of 404.46 um. Tried in
+  run 20 (runs/closure.rst, run 20 trial), that band did not hold the top's
+  cells: detailed placement failed on 65 of them;
 - the mutant bars of both levels (`acq_top` 24 of 30; `acq_corr` 21 of
   30 and 13 of 20 in control logic on the repaired RTL in run 19, 23 of 30
   in the release run and in run 18, and 24 in runs 11 and 16), after three
