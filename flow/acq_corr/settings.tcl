@@ -5,7 +5,7 @@ set utilization 0.52
 set cell_growth 1.12
 # The top places two partitions per row with this channel between them and
 # a band between the rows, in a die twice as wide as tall.
-set top_channel 29.76
+set top_channel 27.84
 set top_band 430.0
 set top_aspect 2.0
 set core_margin 3.78

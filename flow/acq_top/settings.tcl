@@ -2,9 +2,13 @@
 # Two partitions per row with a narrow channel between them, a band between
 # the rows, and a die twice as wide as tall. The channel is a whole number of
 # sites, which keeps the mirrored partitions' pins on the top's tracks.
-set top_channel 29.76
+# Channel and margins are held to what the frozen outline of 5,866,000 um2
+# leaves around the repaired partition: with 29.76 um and 10.08 um the die
+# came out at 5,915,906 um2, and a lower band in their place left the top's
+# cells too little room (runs/closure.rst, runs 19 to 21).
+set top_channel 27.84
 set top_aspect 2.0
-set core_margin 10.08
+set core_margin 3.84
 
 # PARTITIONS
 set blocks {acq_corr}
