@@ -16,9 +16,9 @@ Placement and pins
 ------------------
 
 The die is 3,425.28 um wide and 1,712.34 um tall, twice as wide as tall. Its
-core lies 10.08 um inside the west and east edges and 11.34 um inside the
+core lies 3.84 um inside the west and east edges and 7.56 um inside the
 north and south edges. The partitions stand in two rows along the north and
-south edges, with a 29.76 um channel between the two partitions of each row
+south edges, with a 27.84 um channel between the two partitions of each row
 and the top's band between the rows. The band runs west to east in the
 order of the data flow, from the receiver beside the sample pins to the
 result port beside the result pins.
@@ -314,7 +314,7 @@ Power
 
 The block has one supply, ``VDD`` and ``VSS``. Its supply pins are the
 TopMetal2 straps themselves, 2.2 um wide, which run west to east across the
-whole core and end 10.08 um inside the west and east die edges. ``VDD`` and
+whole core and end 3.84 um inside the west and east die edges. ``VDD`` and
 ``VSS`` straps alternate 37.8 um apart, each net at a pitch of 75.6 um.
 TopMetal2 is the kit's top metal and the abstract blocks every occupied
 layer over the block, so the chip's grid must join these straps at their

@@ -374,15 +374,20 @@ b, the die is 2w + 30 wide and 2h + b tall. A 2:1 outline then needs
 w = 2h + b - 15. The band holds one row of 191 um tall SRAMs along one
 edge, the broadcast registers and the top's own cells, so we take
 b = 430 um, which gives w = 2h + 415. The partition area then fixes both
-sides. With the partition above, the flow's die is 3,439.68 by 1,719.90 um
-with a channel of 29.76 um (a whole number of sites) and a band of
-404.46 um, which is what the 2:1 outline leaves once the margins to the
-die edge are counted. That is 5,915,906 um2, over the outline of at most
-5,866,000 um2 (3,425.28 by 1,712.34 um) that was frozen with the RTL
-before the partition's repair, and the miss is listed as pending. A band
-setting of 410 um makes the partition one row taller and narrower
-(1,677.12 by 642.60 um core) and the die 3,419.52 by 1,708.56 um, but its
-band of 385.56 um did not hold the top's cells in detailed placement.
+sides. With the partition above, a channel of 27.84 um (a whole number of
+sites) and the core 3.84 um inside the die's west and east edges and
+7.56 um inside its north and south edges, the flow's die is 3,425.28 by
+1,712.34 um, 5,865,244 um2 against the outline of at most 5,866,000 um2
+that was frozen with the RTL, and the band is 404.46 um, which is what the
+2:1 outline leaves.
+
+The first settings, a 29.76 um channel and margins of 10.08 and 11.34 um,
+gave the repaired partition a die of 5,915,906 um2. A band setting of
+410 um made the partition one row taller and narrower and the die small
+enough, but the band of 385.56 um that it left did not hold the top's cells
+in detailed placement. With the keep-out along the partitions' edges cut
+to one row the cells were placed, but global routing then needed 12% more
+wire and left setup at -2.11 ns (runs/closure.rst, runs 19 to 21).
 
 The band runs the whole width and follows the data flow from west to east.
 A macro-free corridor about 450 um wide at the die centre holds the four

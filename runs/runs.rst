@@ -597,6 +597,17 @@ propagated clocks. Area is the core area of the level.
      - --
      - 5,842,455 (die)
 
+   * - `closure`_ run 21 (trial)
+     - 94c5148 with the band setting at 410 um and a one-row keep-out along the partitions' edges (not landed)
+     - ``acq_top``
+     - the top on run 20's partition, to global routing: every cell placed (row utilization 65.6%), but global routing needed 12% more wire than run 19 and read setup -2.110 ns with 145 slew misses; stopped
+     - -2.110 (global route)
+     - -29.88
+     - -0.090 (fast, global route)
+     - 0
+     - --
+     - 5,842,455 (die)
+
 .. _lanes: lanes.rst
 .. _route: route.rst
 .. _placement: placement.rst
