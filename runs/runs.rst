@@ -608,6 +608,27 @@ propagated clocks. Area is the core area of the level.
      - --
      - 5,842,455 (die)
 
+   * - `closure`_ run 22
+     - 38458e8
+     - ``acq_corr``
+     - the top's channel at 27.84 um and margins at 3.84 um, the partition's shape unchanged: make signoff SIGNOFF_FLAGS=--record from a clean checkout (runs/signoff_acq_corr_run22.txt): OPEN, mutants (21 of 30, control 13 of 20)
+     - +0.913
+     - 0
+     - +0.055 (sign-off's hold)
+     - --
+     - 0 (sign-off)
+     - 1,077,817
+   * - `closure`_ run 22
+     - 38458e8, the top's sign-off again at 14d98ac
+     - ``acq_top``
+     - the same run: die 3,425.28 x 1,712.34 um (5,865,244 um2) with run 19's band of 404.46 um; sign-off FAIL only on the outline's pending row, which the layout no longer needs, then with the row removed OPEN on mutants and levels (runs/signoff_acq_top_run22.txt); every own report and the scan shift pass (runs/own_reports_run22.txt)
+     - +0.241
+     - 0
+     - +0.192 / +0.041
+     - 0
+     - 0 (sign-off)
+     - 5,800,419
+
 .. _lanes: lanes.rst
 .. _route: route.rst
 .. _placement: placement.rst

@@ -15,16 +15,16 @@ acq_corr,timed_endpoints,16114
 acq_corr,wire_length_um,941310
 acq_top,bench_cancel_pass_cycles,2056
 acq_top,bench_search_pass_cycles,2066.67
-acq_top,cell_area_um2,510140
-acq_top,core_area_um2,5.80368e+06
-acq_top,die_area_um2,5.91591e+06
+acq_top,cell_area_um2,504909
+acq_top,core_area_um2,5.80042e+06
+acq_top,die_area_um2,5.86524e+06
 acq_top,excepted_endpoints,137
 acq_top,exceptions,25
-acq_top,hold_slack_ns,0.041109
+acq_top,hold_slack_ns,0.03334
 acq_top,max_delays_ns,24
 acq_top,period_ns,8.333
-acq_top,power_mw,126.797
-acq_top,setup_slack_ns,0.16725
+acq_top,power_mw,127.09
+acq_top,setup_slack_ns,0.241393
 acq_top,synth_cells,25153
-acq_top,timed_endpoints,20634
-acq_top,wire_length_um,2.56087e+06
+acq_top,timed_endpoints,20636
+acq_top,wire_length_um,2.52012e+06

@@ -11,27 +11,32 @@ residual banks, sequencer, cancellation unit and command decoder, six SRAM
 macros, and four copies of the hardened correlator partition `acq_corr`
 (nine code-phase lanes, a code memory and an energy memory each).
 
-![acq_top after routing, with the four partitions and six SRAMs (run 19, drawn by scripts/layout_picture.py as `make picture` draws it)](runs/acq_top_routed.png)
+![acq_top after routing, with the four partitions and six SRAMs (run 22, drawn by scripts/layout_picture.py as `make picture` draws it)](runs/acq_top_routed.png)
 
-![acq_corr after routing and fill (run 19)](runs/acq_corr_routed.png)
+![acq_corr after routing and fill (run 22)](runs/acq_corr_routed.png)
 
 The design is **not signed off**. The current design's whole run is run
-19 (runs/closure.rst), on the RTL with the repairs of commits 67a6e14 and
-4241af5 (RTL freeze, below): one `make signoff SIGNOFF_FLAGS=--record`
-from a clean checkout of commit 6ab9584 with an empty build folder, 2
-hours 25 minutes, whose checkout was moved to commit 94c5148 before the
-top's sign-off. That commit changes only the testbench's grouping of runs
-and the bench list in designs/acq_top.json, which no flow stage reads, and
-the partition's sign-off was run again there. `acq_corr` ends SIGNOFF OPEN
-on its mutant bars (runs/signoff_acq_corr_run19.txt). `acq_top` ends
-SIGNOFF FAIL on its outline goal, since the repaired partitions grew the
-die by 0.85% over the outline frozen at RTL freeze, and OPEN on its mutant
-bar and `levels` (runs/signoff_acq_top_run19.txt). The outline miss now
-stands in signoff/pending, so the same layout would end OPEN. Every timing,
-electrical, clock, DRC, LVS, grid and IR check of the sign-off passes at
-both levels, and every own report and the scan shift simulation pass
-(runs/own_reports_run19.txt). The figures below are run 19's;
-runs/signoff.csv holds the sign-off figures that its `--record` wrote.
+22 (runs/closure.rst), on the RTL with the repairs of commits 67a6e14 and
+4241af5 (RTL freeze, below) and the top's channel and margins of commit
+38458e8: one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout
+of commit 38458e8 with an empty build folder, 3 hours 22 minutes.
+`acq_corr` ends SIGNOFF OPEN on its mutant bars
+(runs/signoff_acq_corr_run22.txt). The top's sign-off in that run ended
+FAIL on one item, since signoff/pending still held a row for the outline
+goal, which the layout now meets. Commit 14d98ac removed the row, and the
+top's sign-off, run again with `--record` on the same layout, ends SIGNOFF
+OPEN on its mutant bar and `levels` (runs/signoff_acq_top_run22.txt).
+Every timing, electrical, clock, DRC, LVS, grid, IR and goal check of the
+sign-off passes at both levels, and every own report and the scan shift
+simulation pass (runs/own_reports_run22.txt). The figures below are run
+22's, and runs/signoff.csv holds the sign-off figures that its `--record`
+wrote.
+
+Run 19 (commit 6ab9584, sign-off at 94c5148) laid out the repaired RTL
+with the first channel and margins, and its die of 5,915,906 um2 missed
+the outline frozen at RTL freeze (runs/signoff_acq_top_run19.txt). Two
+trials with a lower band, runs 20 and 21, did not hold the top's cells or
+its wiring (runs/closure.rst).
 
 Run 18 (commit 19922af, 3 hours 48 minutes) was the last whole run of the
 frozen RTL, and met the outline; both levels ended OPEN on it
@@ -99,44 +104,50 @@ the top at 201 to 204; that help lets a ratio up to 220 stand), after the
 partition's diodes beside its input gates. Run 18's GDS reads the same:
 6 places, 2 inside u_corr2 at 225 and 4 at the top at 200 to 201. Run
 19's GDS (own run, 17:50 to 18:08) flags 8 gates at 4 places: one inside
-u_corr2 at 239, and three at the top at 201, 219 and 249. It is not a
+the partition at 239, and three at the top at 201, 219 and 249. Run 22's
+GDS (own run, 22:38 to 22:58) flags one place, 2 gate shapes inside the
+partition at 239 without a diode, and none in the top's own layout. The
+deck's report gives a place inside the partition in the partition's own
+cell, so each such place stands in all four copies; the records of runs 18
+and 19 read them as cells of u_corr2 alone, which was wrong. It is not a
 project check and is listed here as a known weakness.
 
 ## Targets
 
-Figures from run 19 (layout from a clean checkout of commit 6ab9584,
-sign-off, own reports and scan shift at commit 94c5148): both levels'
-sign-off with `--record` (runs/signoff_acq_corr_run19.txt,
-runs/signoff_acq_top_run19.txt; runs/signoff.csv holds their figures),
-the own reports and the scan shift simulation (runs/own_reports_run19.txt).
+Figures from run 22 (layout, the partition's sign-off, the own reports
+and the scan shift from a clean checkout of commit 38458e8, the top's
+sign-off run again at commit 14d98ac): both levels' sign-off with
+`--record` (runs/signoff_acq_corr_run22.txt,
+runs/signoff_acq_top_run22.txt; runs/signoff.csv holds their figures),
+the own reports and the scan shift simulation (runs/own_reports_run22.txt).
 Figures of the top rest on the partition's Liberty abstract, and the power
 and IR drop on the typical corner: both are estimates in that respect.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV | 8.333 ns | `acq_corr` setup +0.913 ns, hold +0.055 ns; `acq_top` setup +0.167 ns (func, slow), +0.727 ns (shift, slow), hold +0.041 ns (fast) | sign-off |
-| flat timing over both levels | setup and hold at least 0 | setup +0.063 ns func, +0.600 ns shift; hold +0.141 ns slow, +0.041 ns fast, in both modes | own report |
+| core clock, slow corner, 5% OCV | 8.333 ns | `acq_corr` setup +0.913 ns, hold +0.055 ns; `acq_top` setup +0.241 ns (func, slow), +0.565 ns (shift, slow), hold +0.033 ns (fast) | sign-off |
+| flat timing over both levels | setup and hold at least 0 | setup +0.241 ns func, +0.402 ns shift; hold +0.192 ns slow, +0.041 ns fast, in both modes | own report |
 | search pass | at most 2,080 cycles | 2,066.7 cycles (`FIGURE search_pass_cycles`) | bench `test=workload` |
 | cancellation pass | at most 2,080 cycles | 2,056 cycles (`FIGURE cancel_pass_cycles`) | bench `test=workload` |
 | decision path | at most 18 cycles | 12 cycles; an assertion holds 18 in every bench run | bench, every run |
 | cells per partition | about 17,000 (`LANES` 8 to 14) | 16,976 at `LANES = 9` | sign-off, `acq_corr` |
 | top's own cells | ceiling 28,000 | 25,153 at synthesis | sign-off, `acq_top` |
 | partition utilization | 52% within two points, routed | 53.6% | own floorplan report |
-| outline | 2:1, at most 5,866,000 um2 (frozen) | 3,439.68 x 1,719.90 um (1.9999), 5,915,906 um2: **missed**, in signoff/pending | own floorplan report, sign-off goals |
-| channels between partitions | at most 30 um | 29.76 um | own floorplan report |
-| `core_clk` insertion | 5.1 ns, slow with derate | 3.28 to 3.29 ns (partitions), 3.24 ns (top's own sinks) | own clock report |
-| `core_clk` skew | 0.8 ns, slow with derate | 0.638 ns over the chip; 0.197 ns inside each partition (share 0.2 ns); pin to partition pin 1.356 to 1.364 ns (share 1.4 ns); top's own sinks 0.146 ns outside the partitions' range (share 0.25 ns) | own clock report |
-| `core_clk` port registers | port skew 0.5 ns | 0.182 ns | sign-off |
-| clock pin slew | 150 ps, typical corner | 115.3 ps | sign-off |
-| `rx_fclk` skew | 0.5 ns | 0.240 ns | own clock report |
-| per-lane capture budget | within 0.6 ns either way | all 20 lane and edge figures within, at both corners (-0.247 to +0.302 ns slow, -0.100 to +0.124 ns fast) | own capture report |
-| static IR drop | 1.0% partition, 1.5% top, 2.5% per rail | partition 0.089% / 0.080%, top 0.228% / 0.231%, sums 0.318% / 0.311% (VDD / VSS) | sign-off, own sum |
+| outline | 2:1, at most 5,866,000 um2 (frozen) | 3,425.28 x 1,712.34 um (2.0004), 5,865,244 um2 | own floorplan report, sign-off goals |
+| channels between partitions | at most 30 um | 27.84 um | own floorplan report |
+| `core_clk` insertion | 5.1 ns, slow with derate | 3.23 to 3.27 ns (partitions), 3.14 ns (top's own sinks) | own clock report |
+| `core_clk` skew | 0.8 ns, slow with derate | 0.634 ns over the chip; 0.196 to 0.197 ns inside each partition (share 0.2 ns); pin to partition pin 1.310 to 1.337 ns (share 1.4 ns); top's own sinks 0.197 ns outside the partitions' range (share 0.25 ns) | own clock report |
+| `core_clk` port registers | port skew 0.5 ns | 0.132 ns | sign-off |
+| clock pin slew | 150 ps, typical corner | 88.3 ps | sign-off |
+| `rx_fclk` skew | 0.5 ns | 0.156 ns | own clock report |
+| per-lane capture budget | within 0.6 ns either way | all 20 lane and edge figures within, at both corners (-0.056 to +0.331 ns slow, -0.040 to +0.124 ns fast) | own capture report |
+| static IR drop | 1.0% partition, 1.5% top, 2.5% per rail | partition 0.089% / 0.080%, top 0.240% / 0.251%, sums 0.329% / 0.332% (VDD / VSS) | sign-off, own sum |
 | DRC, LVS, grid, electrical | clean | clean at both levels | sign-off |
-| power, bench workload | -- | 126.8 mW (top, each partition counted at 23.73 mW) | sign-off |
+| power, bench workload | -- | 127.1 mW (top, each partition counted at 23.73 mW) | sign-off |
 | scan | every chain shifts in mode `shift` | partition 2 chains (1,288 and 1,289 flops) and top 8 chains (1,769 to 1,771 flops, resets released and asserted) pass on the routed netlists | `make scan-shift` |
 | coverage | 90% of lines and branches | top 99.57% lines, 97.21% branches; partition 100% and 96.57% | sign-off |
-| mutants | 85% (control 70%) | `acq_top` 24 of 30, control 15 of 20; `acq_corr` 21 of 30, control 13 of 20 (23 of 30 and 12 of 20 on the frozen RTL in run 18) | sign-off |
-| sign-off | SIGNOFF PASS at both levels | `acq_corr` OPEN (mutants); `acq_top` FAIL (goals: outline), OPEN (mutants, levels) | sign-off |
+| mutants | 85% (control 70%) | `acq_top` 24 of 30, control 15 of 20; `acq_corr` 21 of 30, control 13 of 20 (as in run 19; 23 of 30 and 12 of 20 on the frozen RTL in run 18) | sign-off |
+| sign-off | SIGNOFF PASS at both levels | `acq_corr` OPEN (mutants); `acq_top` OPEN (mutants, levels) | sign-off |
 
 ## What is closed and what is open
 
@@ -149,28 +160,19 @@ the flow from RTL to GDS at both levels: scan stitching with lockup and
 synchronizer rules, clock trees with gate hoisting, wide-net splitting and
 partition leaf balancing, the power grid, routing, routed ECO passes (two
 in mode func, and at the top a third in mode shift), antenna repair, fill
-and streaming, and the hand-off views (`make views`). In run 19 every layout, timing,
-electrical, clock and logic check of the sign-off passes at both levels
-(the top's outline goal does not),
-and every own report passes: flat timing, the `core_clk` and `rx_fclk`
-clock report, per-lane capture, SRAM read, floorplan, IR sum and the scan
-shift simulation.
+and streaming, and the hand-off views (`make views`). In run 22 every
+layout, timing, electrical, clock, logic and goal check of the sign-off
+passes at both levels, and every own report passes: flat timing, the
+`core_clk` and `rx_fclk` clock report, per-lane capture, SRAM read,
+floorplan, IR sum and the scan shift simulation.
 
 Open, each with a row in signoff/pending or a line in runs/closure.rst:
 
-- the top's outline in run 19: 5,915,906 um2 against the 5,866,000 um2
-  frozen at RTL freeze. The partition repair adds 5,125 um2 of synthesized
-  cells to each partition, the flow sizes the partition at 52% from them
-  and the top's die from the partitions. A partition one row taller and
-  narrower (band setting 410 um) gives 5,842,455 um2 by the floorplan's
-  formula, with the top's band 385.56 um instead of 404.46 um. Tried in
-  run 20 (runs/closure.rst, run 20 trial), that band did not hold the top's
-  cells: detailed placement failed on 65 of them;
 - the mutant bars of both levels (`acq_top` 24 of 30; `acq_corr` 21 of
-  30 and 13 of 20 in control logic on the repaired RTL in run 19, 23 of 30
-  in the release run and in run 18, and 24 in runs 11 and 16), after three
-  added tests each, and the top's `levels` check, which waits for the
-  partition's PASS;
+  30 and 13 of 20 in control logic on the repaired RTL in runs 19 and 22,
+  23 of 30 in the release run and in run 18, and 24 in runs 11 and 16),
+  after three added tests each, and the top's `levels` check, which waits
+  for the partition's PASS;
 - the stricter antenna reading (above), not a sign-off check.
 
 ## RTL freeze
