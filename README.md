@@ -29,8 +29,8 @@ OPEN on its mutant bar and `levels` (runs/signoff_acq_top_run22.txt).
 Every timing, electrical, clock, DRC, LVS, grid, IR and goal check of the
 sign-off passes at both levels, and every own report and the scan shift
 simulation pass (runs/own_reports_run22.txt). The figures below are run
-22's, and runs/signoff.csv holds the sign-off figures that its `--record`
-wrote.
+22's, and runs/signoff.csv holds the figures that the partition's
+sign-off and the top's second sign-off wrote with `--record`.
 
 Run 19 (commit 6ab9584, sign-off at 94c5148) laid out the repaired RTL
 with the first channel and margins, and its die of 5,915,906 um2 missed
