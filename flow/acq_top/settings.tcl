@@ -77,6 +77,9 @@ set antenna_margin 50
 # 1 h 25 min of its 3 h 12 min, and the first ECO pass checks, repairs and
 # reroutes antennas after its own routing anyway: the top leaves them to it.
 set drt_antenna_rounds 0
+# Each SRAM input that a tie cell does not drive gets a diode under its pin
+# (flow/scripts/global_route.tcl).
+set sram_input_diodes 1
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # PLACEMENT

@@ -78,6 +78,50 @@ if {[info exists input_pin_diodes] && $input_pin_diodes} {
   global_connect
 }
 
+# SRAM INPUTS
+# The router's checker reads an SRAM's antenna values from its LEF, but the
+# GDS counts the macro's own metal behind each input as well, up to 41% of
+# the limit, and the kit's gates behind it. Each SRAM input whose net a tie
+# cell does not drive gets a diode under the pin, in the first row outside
+# the halo, so that diode and pin meet on the lowest layers whatever way the
+# net is routed. A tie cell already stands beside its one pin and is itself
+# a diffusion on the net.
+if {[info exists sram_input_diodes] && $sram_input_diodes} {
+  set block [ord::get_db_block]
+  set diode [[ord::get_db] findMaster sg13g2_antennanp]
+  set halo [ord::microns_to_dbu $macro_halo]
+  set diode_height [$diode getHeight]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $macros} continue
+    set box [$inst getBBox]
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || ![$pin isInputSignal]} continue
+      set tied 0
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} { set tied 1 }
+      }
+      if {$tied} continue
+      set pin_box [$pin getBBox]
+      if {[$pin_box yMin] == [$box yMin]} {
+        set y [expr {[$box yMin] - $halo - $diode_height}]
+      } else {
+        set y [expr {[$box yMax] + $halo}]
+      }
+      set cell [odb::dbInst_create $block $diode sram_input_diode_$count]
+      $cell setLocation [$pin_box xMin] $y
+      $cell setPlacementStatus PLACED
+      [$cell findITerm A] connect $net
+      incr count
+    }
+  }
+  puts "diodes beside SRAM inputs: $count"
+  detailed_placement
+  check_placement
+  global_connect
+}
+
 # GLOBAL ROUTING
 # Lower layers keep more of their tracks for pin access, which shortens
 # detailed routing.
