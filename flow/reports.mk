@@ -186,3 +186,35 @@ ir-sum-fault:
 	grep -q "^VDD drop, partition and top together .* PASS$$" $(FAULT_BUILD)/ir_sum.txt
 
 own-reports-fault: ir-sum-fault flat-timing-fault clock-report-fault capture-report-fault sram-slack-fault floorplan-report-fault
+
+# STRICTER ANTENNA READING
+# scripts/antenna_strict.py runs a copy of the kit's antenna deck in which a
+# diode counts on a layer only where that layer's metal joins it to the gate,
+# on each level's GDS as it stands (no flow stage runs here). It is the
+# project's own check, not sign-off's; make signoff runs both levels beside
+# the sign-off runs.
+ANTENNA_THREADS := 2
+.PHONY: antenna-strict antenna-corr antenna-top antenna-check-test
+antenna-strict: antenna-corr antenna-top
+antenna-corr:
+	$(PYTHON) scripts/antenna_strict.py --gds $(CORR_BUILD)/6_final.gds --top acq_corr --out $(REPORTS_BUILD)/antenna/acq_corr --threads $(ANTENNA_THREADS)
+antenna-top:
+	$(PYTHON) scripts/antenna_strict.py --gds $(TOP_BUILD)/6_final.gds --top acq_top --out $(REPORTS_BUILD)/antenna/acq_top --threads $(ANTENNA_THREADS)
+
+# The check on the generated layouts of tests/cases/antenna: each verdict
+# must be the one that the generator's notes give, and the gate within the
+# allowance must be listed.
+ANTENNA_CASES := build/antenna-cases
+antenna-check-test:
+	@rm -rf $(ANTENNA_CASES) && mkdir -p $(ANTENNA_CASES)
+	$(PYTHON) tests/cases/antenna/make_cases.py $(ANTENNA_CASES)/gds
+	@status=0; \
+	for case in wire_no_diode:1 wire_diode_m1:0 wire_diode_m3:1 wire_short:0 wire_allowed:0 wire_over:1; do \
+	  name=$${case%:*}; expect=$${case#*:}; \
+	  $(PYTHON) scripts/antenna_strict.py --gds $(ANTENNA_CASES)/gds/$$name.gds --top antenna_case --out $(ANTENNA_CASES)/$$name --threads 1 > /dev/null; got=$$?; \
+	  if [ $$got -ne $$expect ]; then echo "antenna check on $$name: exit $$got, expected $$expect"; status=1; \
+	  else echo "antenna check on $$name: exit $$got as expected"; fi; \
+	done; \
+	grep -q "metal ratio 209.6 from Metal2 on, limit 200: stands" $(ANTENNA_CASES)/wire_allowed/antenna.txt || { echo "antenna check on wire_allowed: the gate is not listed"; status=1; }; \
+	grep -q "metal ratio 221.6 from Metal2 on, limit 200: fails" $(ANTENNA_CASES)/wire_over/antenna.txt || { echo "antenna check on wire_over: the gate is not listed as failing"; status=1; }; \
+	exit $$status
