@@ -81,9 +81,10 @@ set min_clock_layer Metal3
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ANTENNAS
-# Each input pin's net gets a diode beside the pin (flow/scripts/global_route.tcl):
-# the abstract that the top is built on has no antenna values, so only the
-# partition can protect its gates from the top's wires.
+# Each input pin's net gets a diode beside the pin and beside each gate that
+# it reaches (flow/scripts/global_route.tcl): the abstract that the top is
+# built on has no antenna values, so only the partition can protect its
+# gates from the top's wires.
 set input_pin_diodes 1
 # Each SRAM input that a tie cell does not drive gets a diode under its pin
 # (flow/scripts/global_route.tcl).

@@ -7,14 +7,10 @@ load_stage 4_cts
 # PARTITION ANTENNAS
 # A partition's abstract carries no antenna values, so the top's checker
 # sees neither the gates behind a partition's inputs nor the driver behind
-# its outputs. A partition protects its own inputs: each input pin's net
-# gets a diode beside the pin, inside the partition (below), which joins the
-# top's wire as soon as the pin's layer does. The top puts a diode beside
-# each of its gates that a partition drives, since the driver's diffusion
-# joins those gates only through the partition pin's layer. Until the
-# partition carried them, the top put its input pins' diodes beside the
-# pins, with one beside each output pin as well: 2,440 diodes, 13,200 um2
-# of them in the centre corridor, where all four partitions' pins meet.
+# its outputs. A partition protects its own inputs (below). The top puts a
+# diode beside each of its gates that a partition drives, since the
+# driver's diffusion joins those gates only through the partition pin's
+# layer.
 if {[info exists blocks]} {
   set block [ord::get_db_block]
   set diode [[ord::get_db] findMaster sg13g2_antennanp]
@@ -40,14 +36,12 @@ if {[info exists blocks]} {
   check_placement
   global_connect
 }
-# The diode beside the pin alone left gates unprotected: an own run of a
-# stricter copy of the kit's antenna deck on the release's top GDS flagged
-# the gates behind 26 partition inputs (16 above a ratio of 220), among them
-# a delay cell behind pass_base[7] whose net has the pin's diode, joined to
-# the gate only on a layer above those that the deck flags. Each gate that
-# an input pin's net reaches inside the partition therefore gets a diode
-# beside it as well, so that gate and diode meet on the lowest layers
-# whatever way the net is routed. Clock inputs are left out.
+# Each input pin's net gets a diode beside the pin, which joins the top's
+# wire as soon as the pin's layer does, and one beside each gate that the
+# net reaches inside the partition, so that gate and diode meet on the
+# lowest layers whatever way the net is routed: a diode that joins a gate
+# only through a higher metal does not protect it while the lower layers
+# are etched. Clock inputs get the pin's diode alone.
 if {[info exists input_pin_diodes] && $input_pin_diodes} {
   set block [ord::get_db_block]
   set diode [[ord::get_db] findMaster sg13g2_antennanp]
@@ -79,13 +73,14 @@ if {[info exists input_pin_diodes] && $input_pin_diodes} {
 }
 
 # SRAM INPUTS
-# The router's checker reads an SRAM's antenna values from its LEF, but the
-# GDS counts the macro's own metal behind each input as well, up to 41% of
-# the limit, and the kit's gates behind it. Each SRAM input whose net a tie
-# cell does not drive gets a diode under the pin, in the first row outside
-# the halo, so that diode and pin meet on the lowest layers whatever way the
-# net is routed. A tie cell already stands beside its one pin and is itself
-# a diffusion on the net.
+# The router's checker passed an SRAM input that the stricter antenna
+# reading of the GDS (scripts/antenna_strict.py) puts at a ratio of 239 on
+# Metal3 against 200 in run 22's partition: its driver joined the net only
+# above Metal3, and the GDS also counts the macro's own metal behind the
+# pin. Each SRAM input whose net a tie cell does not drive gets a diode
+# under the pin, in the first row outside the halo, so that diode and pin
+# meet on the lowest layers whatever way the net is routed. A tie cell
+# stands beside its one pin and is itself a diffusion on the net.
 if {[info exists sram_input_diodes] && $sram_input_diodes} {
   set block [ord::get_db_block]
   set diode [[ord::get_db] findMaster sg13g2_antennanp]
