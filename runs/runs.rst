@@ -629,6 +629,27 @@ propagated clocks. Area is the core area of the level.
      - 0 (sign-off)
      - 5,800,419
 
+   * - `closure`_ run 23
+     - aa99186
+     - ``acq_corr``
+     - a diode under each SRAM input that no tie cell drives (186): make signoff SIGNOFF_FLAGS=--record from a clean checkout (runs/signoff_acq_corr_run23.txt): OPEN, mutants (21 of 30, control 13 of 20); stricter antenna reading: no gate above the limit
+     - +0.914
+     - 0
+     - +0.201 / +0.050 (sign-off's hold)
+     - --
+     - 0 (sign-off)
+     - 1,077,817
+   * - `closure`_ run 23
+     - aa99186
+     - ``acq_top``
+     - the same run, with 270 diodes under the top's SRAM inputs: OPEN on mutants and levels (runs/signoff_acq_top_run23.txt); every own report, the scan shift and the stricter antenna reading (no gate above the limit) pass (runs/own_reports_run23.txt)
+     - +0.256
+     - 0
+     - +0.112 / +0.040
+     - 0
+     - 0 (sign-off)
+     - 5,800,419
+
 .. _lanes: lanes.rst
 .. _route: route.rst
 .. _placement: placement.rst
