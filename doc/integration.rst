@@ -577,17 +577,16 @@ LVS and DRC check of the sign-off passes at both levels.
      - 0.8 ns
 
 The partition's inputs each carry an antenna diode inside the partition.
-A stricter copy of the kit's antenna deck, which sign-off does not run,
-still flags gates behind 26 of them in run 11's GDS, the release's
-layout (ratio up to 453
+In the release's layout, a stricter copy of the kit's antenna deck, which
+sign-off does not run, flags gates behind 26 of them (ratio up to 453
 against 200); sign-off's own antenna check does not judge nets into the
 partition, whose abstract has no antenna values (runs/closure.rst, run 11).
-After release 1.0, main (commit e5fd788) also puts a diode beside each gate
-that an input's net reaches inside the partition; the same deck then flags
-gates at 6 places in the top's GDS of runs 16 and 17, 2 of them inside a
-partition at a ratio of 225 (runs/closure.rst, run 16). Those runs'
-partition views differ from the release's (clock latency 1.730 ns against
-1.627 ns in the slow view), and their figures are not the ones below.
+The current flow also puts a diode beside each gate that an input's net
+reaches inside the partition and under each SRAM input that no tie cell
+drives, at both levels; the project's own stricter antenna reading
+(``make antenna-strict``) finds no gate above the limit in either level's
+GDS of run 23 (runs/closure.rst, run 23), whose figures are not the
+release's below.
 
 .. Measured figures, from the release run (run 13, commit cbfbc8c): both
    levels' sign-off (runs/signoff_acq_corr_release.txt,

@@ -500,16 +500,19 @@ session of its own from the constraints without a driving cell.
 The partition's abstract carries no antenna values, so neither level's
 checker sees a gate or a driver across the partition's edge. The partition
 puts a diode (``sg13g2_antennanp``) beside each of its 136 inputs, which
-joins the top's wire as soon as the pin's layer does, and the top puts one
-beside each of its own gates that a partition drives (965 in run 11). Until
-commit 9f00886 the top put the partition's input diodes, and one at each
-output pin, beside the pins in the centre corridor (1,456 diodes). The
-pin's diode alone left gates behind 26 partition inputs open to a stricter
-copy of the kit's antenna deck in the release's top GDS (runs/closure.rst,
-run 11), one of them on a net whose diode joins the gate only above the
-flagged layers; since run 16 each gate that an input's net reaches inside
-the partition gets a diode beside it as well (135 gates, 271 diodes in
-all).
+joins the top's wire as soon as the pin's layer does, and beside each gate
+that an input's net reaches inside the partition (135 gates, 271 diodes in
+all); the top puts one beside each of its own gates that a partition drives
+(999 in run 23). Both levels put a diode under each SRAM input that no tie
+cell drives, in the first row outside the halo (186 in the partition and
+270 at the top in run 23): the router's checker reads an SRAM's antenna
+values from its LEF, while the GDS counts the macro's own metal behind the
+pin as well. A gate and its diode thus meet on the lowest layers whatever
+way the net is routed. The project's own stricter antenna reading
+(``scripts/antenna_strict.py``, ``make antenna-strict``, run by ``make
+signoff`` beside the sign-off runs) checks this on both levels' GDS: it runs
+a copy of the kit's antenna deck in which a diode counts on a layer only
+where that layer's metal joins it to the gate. Sign-off does not run it.
 
 Scan chains
 ~~~~~~~~~~~
